@@ -155,6 +155,12 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 
+# The incremental global route starts before the repair, so that it counts
+# every net that the repair creates or changes as dirty and gives it guides
+# at its end. Started after the repair, it left 42 new nets of the hold
+# repair without guides (run eco-6).
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Setup repair by threshold voltage
 # ----------------------------------------------------------------------------
@@ -222,7 +228,6 @@ dict for {name state} [cell_state $block] {
 }
 puts "eco: [llength $added] cells added, [llength $resized] resized, $swapped swapped"
 
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -286,16 +291,57 @@ dict for {name wire} $held {
 }
 puts "eco: wires given back to $kept nets"
 
+# The routed database carries the global route's guides of every net. The
+# detailed router lays tracks for every guide it reads, also over the wires
+# that were given back, and routed every net again on top of them (run
+# eco-5). Only the nets that are routed again keep their guides; the rest
+# keep their wires, which the router's first passes leave alone.
+set guided 0
+set kept_guides [dict create]
+foreach net [$block getNets] {
+    if {[dict exists $reroute [$net getName]]} {
+        if {[llength [$net getGuides]] == 0} {
+            utl::error FLW 964 "eco: net [$net getName] is to be routed again but has no guides"
+        }
+        incr guided
+    } elseif {[llength [$net getGuides]] > 0} {
+        set saved {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend saved [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        dict set kept_guides [$net getName] $saved
+        $net clearGuides
+    }
+}
+puts "eco: guides kept for $guided nets"
+
 # A pin without access point (DRT-1231) can stop the router on a net that
 # was not touched. Destroy that net's wires as well and route again.
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$drt_args} message]} {
+if {[dict size $reroute] == 0} {
+    # Flavour swaps alone keep every wire
+    puts "eco: no net to route again, detailed route skipped"
+    set violations 0
+} elseif {[catch {detailed_route {*}$drt_args} message]} {
     puts "eco: detailed route stopped: $message"
     set retry {}
     foreach name [regexp -all -inline {[^ ]+} $message] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            # Its global route comes back, so that the router routes it
+            if {[dict exists $kept_guides $name]} {
+                foreach saved [dict get $kept_guides $name] {
+                    lassign $saved layer via_layer x0 y0 x1 y1 congested to_term jumper
+                    set guide [odb::dbGuide_create $net $layer $via_layer \
+                        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+                    $guide setIsConnectedToTerm $to_term
+                    $guide setIsJumper $jumper
+                }
+            }
             lappend retry $name
         }
     }
@@ -304,8 +350,10 @@ if {[catch {detailed_route {*}$drt_args} message]} {
     }
     puts "eco: routing again with [llength $retry] more nets: $retry"
     detailed_route {*}$drt_args
+    set violations [detailed_route_num_drvs]
+} else {
+    set violations [detailed_route_num_drvs]
 }
-set violations [detailed_route_num_drvs]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
