@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl    Timing and slew repair on the routed database
+# eco.tcl    Setup and hold repair on the routed database, changed nets routed again
 # ============================================================================
 
 # Run through the flow's run target, so that the platform, both corners and
@@ -133,33 +133,29 @@ set cells_before [cell_state $block]
 set wired_before [wired_nets $block]
 puts "eco: [llength $wired_before] signal nets with wires"
 
-# ----------------------------------------------------------------------------
-# Wires held aside
-# ----------------------------------------------------------------------------
-
-# The resizer runs each repair inside an incremental global route of its
-# own, and the global router destroys the wires of every net that it
-# routes again, flavour swaps included (runs eco-2 and eco-3). The wires
-# are therefore detached from their nets while cells change, and given
-# back afterwards to each net whose pins and cells stayed in place.
-set held [dict create]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[signal_net $net] && $wire ne "NULL"} {
-        $wire detach
-        dict set held [$net getName] $wire
-    }
-}
-
 # Fillers take every free site; new and resized cells need room
 remove_fillers
-source $::env(FASTROUTE_TCL)
 
 # The incremental global route starts before the repair, so that it counts
-# every net that the repair creates or changes as dirty and gives it guides
-# at its end. Started after the repair, it left 42 new nets of the hold
-# repair without guides (run eco-6).
+# every net that the repair creates or changes as dirty; at its end it
+# destroys their wires and gives guides to those whose pins moved, and the
+# others keep the guides of the routed database. Without it, the global
+# router's watch on the database stopped the first flavour swap (signal
+# 11 in addDirtyNet); started after the repair, it gave no guides to the
+# 42 new nets of the hold repair (run eco-6). Wires are not held aside:
+# nets whose wires were detached during the repair and attached again
+# afterwards gave the detailed router over a million violations in its
+# first pass (runs eco-5 and eco-6).
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# The repair estimates the nets it changes from placement; the extracted
+# parasitics are read again over those estimates for every other net.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+}
+timing reread
 
 # ----------------------------------------------------------------------------
 # Setup repair by threshold voltage
@@ -191,8 +187,10 @@ timing swapped
 # Slew, sizing and hold repair
 # ----------------------------------------------------------------------------
 
-repair_design -verbose
-timing slew
+# No slew repair: with the incremental global route open, repair_design
+# builds its trees from the routes that the global router took from the
+# detailed wires, and stopped on a net whose route reached one of its
+# three pins (RSZ-0074, run eco-6). Slew is repaired before routing.
 
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup -verbose
 timing sizing
@@ -270,32 +268,32 @@ foreach inst $added {
         }
     }
 }
-puts "eco: [dict size $reroute] nets to route again"
+puts "eco: [dict size $reroute] nets changed by the repair"
 
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set kept 0
-dict for {name wire} $held {
+# Every changed net loses its wires, if the global route left any, and
+# every signal net without wires is routed again: the changed ones and
+# those whose wires the global route destroyed (flavour swaps among them)
+dict for {name _} $reroute {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy $wire
-        continue
-    }
-    $wire attach $net
-    if {[dict exists $reroute $name]} {
-        odb::dbWire_destroy $wire
-    } else {
-        incr kept
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: wires given back to $kept nets"
+set reroute [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] eq "NULL"} {
+        dict set reroute [$net getName] 1
+    }
+}
+puts "eco: [dict size $reroute] nets to route again"
 
 # The routed database carries the global route's guides of every net. The
-# detailed router lays tracks for every guide it reads, also over the wires
-# that were given back, and routed every net again on top of them (run
-# eco-5). Only the nets that are routed again keep their guides; the rest
-# keep their wires, which the router's first passes leave alone.
+# detailed router lays tracks for every guide it reads, also over nets that
+# keep their wires. Only the nets that are routed again keep their guides;
+# the rest keep their wires, which the router's first passes leave alone.
 set guided 0
 set kept_guides [dict create]
 foreach net [$block getNets] {
@@ -316,23 +314,59 @@ foreach net [$block getNets] {
         $net clearGuides
     }
 }
-puts "eco: guides kept for $guided nets"
+puts "eco: guides kept for $guided nets, cleared for [dict size $kept_guides]"
+
+# Net of a name in the router's message: a net, or the net on a pin
+proc message_net {block word} {
+    set net [$block findNet $word]
+    if {$net ne "NULL"} {
+        return $net
+    }
+    set cut [string last / $word]
+    if {$cut < 0} {
+        return NULL
+    }
+    set inst [$block findInst [string range $word 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set iterm [$inst findITerm [string range $word [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
 
 # A pin without access point (DRT-1231) can stop the router on a net that
-# was not touched. Destroy that net's wires as well and route again.
+# was not touched. That net loses its wires as well, gets its guides back,
+# and the router runs again.
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+set violations 0
 if {[dict size $reroute] == 0} {
-    # Flavour swaps alone keep every wire
     puts "eco: no net to route again, detailed route skipped"
-    set violations 0
-} elseif {[catch {detailed_route {*}$drt_args} message]} {
-    puts "eco: detailed route stopped: $message"
-    set retry {}
-    foreach name [regexp -all -inline {[^ ]+} $message] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+} else {
+    for {set round 1} {1} {incr round} {
+        # The error that stops the router carries only its number, so the
+        # pins come from the router's own messages
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$drt_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            set violations [detailed_route_num_drvs]
+            break
+        }
+        puts "eco: detailed route stopped in round $round: $message"
+        if {$round >= 3} {
+            utl::error FLW 965 "eco: detailed route failed in round $round: $message"
+        }
+        set retry {}
+        foreach {_ word} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set net [message_net $block $word]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                continue
+            }
             odb::dbWire_destroy [$net getWire]
-            # Its global route comes back, so that the router routes it
+            set name [$net getName]
             if {[dict exists $kept_guides $name]} {
                 foreach saved [dict get $kept_guides $name] {
                     lassign $saved layer via_layer x0 y0 x1 y1 congested to_term jumper
@@ -341,18 +375,15 @@ if {[dict size $reroute] == 0} {
                     $guide setIsConnectedToTerm $to_term
                     $guide setIsJumper $jumper
                 }
+                dict unset kept_guides $name
             }
             lappend retry $name
         }
+        if {$retry eq {}} {
+            utl::error FLW 965 "eco: detailed route failed: $message"
+        }
+        puts "eco: routing again with [llength $retry] more nets: $retry"
     }
-    if {$retry eq {}} {
-        utl::error FLW 965 "eco: detailed route failed: $message"
-    }
-    puts "eco: routing again with [llength $retry] more nets: $retry"
-    detailed_route {*}$drt_args
-    set violations [detailed_route_num_drvs]
-} else {
-    set violations [detailed_route_num_drvs]
 }
 
 filler_placement $::env(FILL_CELLS)
