@@ -87,11 +87,21 @@ proc same_footprint {old new} {
     return 1
 }
 
-# Parasitics from the routed wires, read into each corner on its own. Read
+set eco_dir [file dirname [file normalize [info script]]]
+
+# Parasitics from the routed wires of database $db, extracted in a session
+# of its own (flow/eco_extract.tcl), read into each corner on its own. Read
 # once for both, the fast corner's hold was 6 ps off the sign-off's.
-proc extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+proc extract {db spef} {
+    set ::env(ECO_EXTRACT_DB) $db
+    set ::env(ECO_EXTRACT_SPEF) $spef
+    file delete -force $spef
+    set log [file rootname $spef].log
+    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+                    $::eco_dir/eco_extract.tcl > $log 2>@1} message]
+        || ![file exists $spef]} {
+        utl::error FLW 961 "eco: extraction of $db failed, see $log: $message"
+    }
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -123,8 +133,8 @@ proc timing {label} {
 # Parasitics as extracted at the final step
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-lassign [extract $::env(RESULTS_DIR)/eco_before.spef] unannotated_before partial_before
+lassign [extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/eco_before.spef] \
+    unannotated_before partial_before
 set before [timing before]
 report_check_types -max_slew -violators -scenes slow
 
@@ -393,7 +403,9 @@ global_connect
 # Checks
 # ----------------------------------------------------------------------------
 
-lassign [extract $::env(RESULTS_DIR)/eco_after.spef] unannotated_after partial_after
+write_db $::env(RESULTS_DIR)/eco_after.odb
+lassign [extract $::env(RESULTS_DIR)/eco_after.odb $::env(RESULTS_DIR)/eco_after.spef] \
+    unannotated_after partial_after
 set after [timing after]
 report_check_types -max_slew -violators -scenes slow
 
