@@ -152,10 +152,9 @@ remove_fillers
 # others keep the guides of the routed database. Without it, the global
 # router's watch on the database stopped the first flavour swap (signal
 # 11 in addDirtyNet); started after the repair, it gave no guides to the
-# 42 new nets of the hold repair (run eco-6). Wires are not held aside:
-# nets whose wires were detached during the repair and attached again
-# afterwards gave the detailed router over a million violations in its
-# first pass (runs eco-5 and eco-6).
+# 42 new nets of the hold repair (run eco-6). Wires stay on their nets
+# throughout; the million violations of runs eco-5 and eco-6 came from
+# the extraction in the same session, not from wires held aside.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 

@@ -5,7 +5,8 @@ Run eco-6: why the ECO stage's detailed route failed, on route-2's database
 Run eco-6 is a set of trials of ``flow/eco.tcl`` on a copy of the routed
 database of run route-2 (commit 5a867ca), with 4 or 6 threads. Each trial
 was stopped where it had answered its question, so none wrote a database.
-They decided the form of the stage in commit 5ef01ad.
+They decided the form of the stage in commit 5ef01ad; the ECO stage of
+run route-3 then corrected one of their conclusions (commit 3395534).
 
 Trials and findings
 ===================
@@ -31,16 +32,18 @@ Trials and findings
        1,187,581 violations at 30%, as in run eco-5 (1,187,162), so the
        guides of the kept nets were not the cause. Stopped.
    * - e1
-     - The unchanged database, wires never detached: five two-pin nets lost
-       their wires and kept their guides, every other signal net lost its
-       guides (clock nets, by a slip of the probe, kept theirs: 55,517
-       guides).
+     - The unchanged database, wires never detached and no extraction in
+       the session: five two-pin nets lost their wires and kept their
+       guides, every other signal net lost its guides (clock nets, by a slip
+       of the probe, kept theirs: 55,517 guides).
      - 412 violations at 30% of the first pass, and the router stopped on
        ``DRT-1231`` (a scan enable pin without access point, on a net that
-       was not touched). Detaching and attaching the wires again is what
-       gave the million violations. The error that the router raises carries
-       only its number, so the stage's retry, which looked for net names in
-       it, could never have worked.
+       was not touched). The error that the router raises carries only its
+       number, so the stage's retry, which looked for net names in it,
+       could never have worked. Trial e1 differs from trial b in three ways
+       (no extraction, no repair, wires never detached); the stage was
+       first changed on the guess that the detaching was the cause, which
+       the ECO stage of run route-3 disproved (below).
    * - d
      - Wires left attached, incremental global route opened before the
        repair.
@@ -77,9 +80,33 @@ Trials and findings
         eco: 274 nets to route again
         eco: guides kept for 274 nets, cleared for 77865
 
-What the stage does now (commit 5ef01ad)
+The ECO stage of run route-3
+============================
+
+The stage of commit 5ef01ad, run on route-3's routed database, kept every
+wire on its net and still counted 1,125,265 violations at 30% of its
+first pass, with only 684 guides. What it shared with trials a and b and
+run eco-5, and not with trial e1, was the extraction in the same session
+before the routing. Commit 3395534 moves the extraction into a session of
+its own (``flow/eco_extract.tcl``), which writes only the SPEF. The same
+stage on the same database then counted 490 violations at 30%:
+
+.. code-block:: text
+
+   commit 5ef01ad   [INFO DRT-0157] Number of guides:     684
+                        Completing 30% with 1125265 violations.
+   commit 3395534   [INFO DRT-0157] Number of guides:     684
+                        Completing 30% with 490 violations.
+
+So the extraction in the ECO session, which rewrites the database's wires,
+was the cause of the million violations of runs eco-1, eco-5 and this
+one, and the wires held aside were not.
+
+What the stage does now (commit 3395534)
 ========================================
 
+- The parasitics before and after the repair are extracted in a child
+  session from the database on disk.
 - Wires stay on their nets. The incremental global route opens before the
   repair and closes after the placement of new cells; it destroys the
   wires of the nets the repair changed and routes those whose pins moved.
@@ -92,6 +119,5 @@ What the stage does now (commit 5ef01ad)
 - The stage no longer repairs slew. The sign-off slew limit is left to the
   repair before routing.
 
-Not shown by these trials: a complete detailed route of the stage, its
-time and its memory. The first complete one is the ECO stage of run
-route-3.
+Whether the stage would also have worked with the wires held aside was not
+tried again.

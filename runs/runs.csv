@@ -29,4 +29,4 @@ route-2,5a867ca,final,-75.0,-284,-10.1,0,0,10772,make signoff from a clean check
 eco-5,5a867ca,eco (stopped),7.0,0,5.0,,1898773,,repairs on held wires reached +7.0 setup and +5.0 hold; the router then routed every net's guides over the kept wires and was stopped at 1.9 million violations; no database written
 signoff-4,5a867ca,signoff,-95.9,,3.4,0,0,10772,SIGNOFF FAIL: slack (DRAM input and output paths); open: clocks (port skew 95.3 ps at SS; clock slew 79.6 ps at TT on 12 pins) and electrical (23 pins at SS); hold passes; 24 passed
 release-check-1,5a867ca,signoff --release,-95.9,,3.4,0,0,10772,SIGNOFF FAIL: 25 passed; slack clocks electrical fail only on items of the pending list
-eco-6,5ef01ad,eco (trials),-2.5,-2.5,5.0,,1187581,,trials on route-2: detached and re-attached wires gave 1187581 router violations in the first pass with only 1902 guides; wires kept on their nets gave 412 and DRT-1231; repair_design stops on routes taken from wires (RSZ-0074); stage of 5ef01ad: 274 nets to route again with guides and 77865 nets without; its detailed route not run
+eco-6,3395534,eco (trials),-2.5,-2.5,5.0,,1187581,,trials on route-2: with the extraction in the ECO session the router counted 1187581 violations in its first pass with only 1902 guides; without it 412 and DRT-1231; repair_design stops on routes taken from wires (RSZ-0074); stage of 5ef01ad: 274 nets to route again with guides and 77865 nets without; extraction moved to a session of its own in 3395534 (490 at 30% on route-3)
