@@ -87,4 +87,34 @@ ECO stage
    eco: 34 nets to route again
    eco: guides kept for 34 nets, cleared for 72147
 
-The results of the stage's detailed route are given in the section below.
+The first ECO stage (commit 5ef01ad) counted 1,125,265 violations at 30%
+of its router's first pass and was stopped (run eco-6). The second
+(commit 3395534, extraction in a session of its own) counted 490 there.
+Its router then stopped on ``DRT-1231`` (a scan enable pin of
+``u_packer/ndr_word_q[1][23]``) at 70% of the first pass; the stage read
+the pin from the router's messages, took the wires off its net
+(``net15160``), gave the net its guides back and routed again. The second
+round ended its first pass with 1,916 violations, and its second pass was
+at 50% with 1,839 when the stage was stopped by hand, 80 minutes after it
+began, to give the sign-off of the routed database its memory (the router
+held 29 GB, and 4 GB were left). No ECO database was written.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_packer/ndr_word_q\[1\]\[23\]$_DFFE_PP_/SE does not have access point
+   eco: detailed route stopped in round 1: DRT-1231
+   eco: routing again with 1 more nets: net15160
+   [INFO DRT-0199]   Number of violations = 1916.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 50% with 1839 violations.
+       elapsed time = 00:10:53, memory = 29151.61 (MB).
+
+So the stage now routes only the changed nets and keeps the rest, but each
+of its router passes still sweeps the whole die (about 20 minutes a pass
+at 8 threads), and the kept wires left some 1,900 violations for the later
+passes to clear. Whether it converges, and in what time, is not known.
+
+The sign-off (run signoff-5) was therefore run on the routed database
+before the ECO stage, in a copy of the build at the same commit, by hand:
+``make views sources macro-libs``, ``signoff run signoff/wcb.toml`` and
+``make own-checks``.

@@ -12,81 +12,82 @@ macros.
 
 ![Routed layout](doc/routed.png)
 
-The picture shows the routed design of run `route-2` (commit 5a867ca): the
-nine line-store macros in three columns east of centre, the completion and
-snoop queue macros in the west band and the tracker payload macro in the
-north band, drawn with the M5 to M7 straps and signal wires.
+The picture shows the routed design of run `route-3` (commit 3395534,
+before its ECO stage): the nine line-store macros in three columns east of
+centre, the completion and snoop queue macros in the west band and the
+tracker payload macro in the north band, drawn with the M5 to M7 straps
+and signal wires.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the one
-`make signoff` of commit 5a867ca from a clean checkout (runs `route-2` and
-`signoff-4`, recorded in `runs/`). It routed with no router violation, but
-its ECO stage stopped in routing (run `eco-5`), so the rest of the command
-was run by hand on the routed database. The sign-off of that database
-passes 24 checks and hold in both modes at every corner, and misses setup
-only on the DRAM interface, the port-register skew and the clock-pin slew
-on 12 pins, and the slew limit on 23 pins at SS. Each miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. The figures below come from run
+`route-3` (commit 3395534, recorded in `runs/`) and the sign-off of its
+routed database, run `signoff-5`. The flow is that of commit 6532883 with
+the clock nets on M6 and M7, over the macros, and the scan chains
+restitched by clock leaf after the tree. `make signoff` was started from a
+clean checkout and built every stage to the routed GDS, but it did not
+complete as one command: its ECO stage failed once and was changed (the
+extraction moved into a session of its own, commit 3395534), and the
+second attempt was stopped after 80 minutes in routing. The sign-off was
+then run by hand on the routed database before the ECO stage.
 
-The DRAM and RwD heads east of the line-store macros were clocked late
-because their clock nets went round the macros. Commit 6532883 puts the
-clock nets on M6 and M7, over the macros, and restitches the scan chains by
-clock leaf after the tree. On the placement of run `route-2`, that flow read
-+17.7 ps of setup and +8.3 ps of hold at the end of global routing, with no
-slew violator and 5,870 fewer cells (run `grt-2`). It has not been routed in
-detail or signed off, so the table below does not count it.
+That sign-off passes 24 checks. Setup is met in both modes at every corner
+(+2.0 ps at SS, against -95.9 ps in run `signoff-4`), and no pin is over
+the slew or capacitance limit (23 over before). It misses hold by 10.8 ps
+at FF on four `rwd_data` input paths, the port-register spread by 4.7 ps
+at SS (50.2 against 45.5 ps), and the clock-pin slew at TT on 12 combine
+entry registers (95.4 against 60 ps). Each miss stands in `signoff/pending`
+with its figure and cause. The ECO stage's repair had already taken the
+hold misses to +5.2 ps with 12 hold buffers, but its routing did not
+finish (run `route-3`).
 
 The targets of the specification are listed below against the measured
 results.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-4 | met |
-| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-4 | met |
-| Completion latency without contention | at most 14 cycles | 8 | signoff-4 | met |
-| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-4 | met |
-| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-4 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-4 | met |
-| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-4 | met |
-| Starting utilization | 56% | 55.9% | route-2 | met |
-| Setup, routed, SS | no negative slack | -95.9 ps on 21 endpoints, all from `dram_ready`; outputs -43.7 ps on 2 | signoff-4 | open |
-| Hold, routed, both modes, SS, TT and FF | no negative slack | +3.4 ps at FF | signoff-4 | met |
-| Slew, capacitance, fanout | within Liberty's limits | 23 pins over 320 ps at SS, 3 at TT, 4 at FF | signoff-4 | open |
-| Clock-pin slew | at most 60 ps at TT | 79.6 ps on 12 pins | signoff-4 | open |
-| Port registers from their mean | at most 45.5 ps (5% of the period) | 95.3 ps at SS | signoff-4 | open |
-| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.28% at 70.8 mW | signoff-4 | met |
-| Crossings, equivalence, RTL match | clean | clean | signoff-4 | met |
-| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-4 | met |
-| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-2 | met |
+| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-5 | met |
+| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-5 | met |
+| Completion latency without contention | at most 14 cycles | 8 | signoff-5 | met |
+| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-5 | met |
+| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-5 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-5 | met |
+| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-5 | met |
+| Starting utilization | 56% | 55.9% | route-3 | met |
+| Setup, routed, both modes, SS, TT and FF | no negative slack | +2.0 ps at SS | signoff-5 | met |
+| Hold, routed, both modes, SS, TT and FF | no negative slack | -10.8 ps at FF on 4 endpoints, -6.0 ps at TT and -1.8 ps at SS on 1, all `rwd_data` inputs | signoff-5 | open |
+| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 277.6 ps at SS against 320) | signoff-5 | met |
+| Clock-pin slew | at most 60 ps at TT | 95.4 ps on 12 pins | signoff-5 | open |
+| Port registers from their mean | at most 45.5 ps (5% of the period) | 50.2 ps at SS (62 of 3,050 over), 43.4 ps at TT, 39.5 ps at FF | signoff-5 | open |
+| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.25% at 68.7 mW | signoff-5 | met |
+| Crossings, equivalence, RTL match | clean | clean | signoff-5 | met |
+| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-5 | met |
+| Scan shift through all nine chains | every chain | see the own checks below | route-3 | see below |
 
-Power and drop are now taken over the workload run's sustained window
-(1,215 to 3,033 ns), which is the peak that the limits mean. Run
-`signoff-3` averaged the whole run, ramp-up and drain included, and read
-57.1 mW. The SRAM models carry no power of their own, so the macros' 24.9 mW
-is the limits' 2 mW each, and every power and IR figure here is an estimate.
+Power and drop are taken over the workload run's sustained window (1,215
+to 3,033 ns), which is the peak that the limits mean. The SRAM models carry
+no power of their own, so the macros' power is the limits' 2 mW each, and
+every power and IR figure here is an estimate.
 
 What is open, besides the table's misses:
 
-- The ECO stage keeps every wire through the repair and reached +7.0 ps of
-  setup and +5.0 ps of hold on route-2, but the detailed router then routed
-  every net again over the kept wires (1.9 million violations, run `eco-5`).
-  Until the router sees only the changed nets, `make signoff` stops at the
-  ECO stage.
-- Detailed routing still takes about 100 minutes (96 in run `route-2`). The
-  larger reserve on M2 and M3 cut the first pass's violations by a sixth but
-  not the time.
-- The hold repair after the tree inserted 8,528 hold buffers in run
-  `route-2`, most of them on scan inputs. Commit 6532883 restitches the
-  chains by clock leaf, which cut the hold buffers from 13,825 to 9,800 on
-  the same placement (run `scan-1`).
+- `make signoff` has not yet run as one command from a clean checkout to
+  its end. The ECO stage now keeps every wire and gives the router only the
+  changed nets (34 in run `route-3`). The million router violations of
+  runs `eco-5` and `eco-6` came from the extraction in the ECO session,
+  which rewrites the wires; with the extraction in a session of its own the
+  first pass counted 490 at 30% instead of 1,125,265. But each of the
+  router's passes still sweeps the whole die (about 20 minutes at 8
+  threads), one scan enable pin without access point (DRT-1231) cost a
+  second round, and about 1,900 violations were left for later passes. The
+  stage was stopped after 80 minutes. It no longer repairs slew, which the
+  repair before routing now meets.
+- Detailed routing takes about 100 minutes (103 in run `route-3`).
 - The integration notes (`doc/integration.rst`) still give the figures of
   runs `route-1` and `signoff-3`, each table naming its run.
-- No release was made: the views were built and checked from the routed
-  database of run `route-2`, which is not signed off, and not from one
-  uninterrupted `make signoff`. `signoff run --release` on that database
-  gave SIGNOFF FAIL with 25 checks passed, and slack, clocks and electrical
-  failed only on items that `signoff/pending` lists (run `release-check-1`).
+- No release was made. The views were built and read back from route-3's
+  routed database, which is not signed off, and not from one uninterrupted
+  `make signoff`; `signoff run --release` was not run on it.
 
 ## RTL freeze
 
@@ -106,7 +107,7 @@ floorplan of the frozen RTL gave the outline below, for the limits.
 
 `make views` writes the views below into `build/wcb/views` from the final
 database, and `make views-check` reads them back. They were last built from
-the routed database of run `route-2` that run `signoff-4` judged. They are
+the routed database of run `route-3` that run `signoff-5` judged. They are
 not signed off, and no view is committed.
 
 | View | File |
@@ -139,7 +140,7 @@ The main make targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs the routed database and routes the changed nets again, and stops in routing today (run `eco-5`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database and routes only the changed nets again; its routing had not finished after 80 minutes in run `route-3` |
 | `make views` | GDS, LEF abstract, netlist, SPEF, constraints per mode and a timing model per corner in `build/wcb/views` |
 | `make views-check` | the views read back against the outline, the pin plan, the netlist and the block's own port timing |
 | `make clock-report` | clock insertion, skew, port-register spread, clock slew and macro clock lead at SS, TT and FF, against the specification's tree targets |
@@ -150,12 +151,15 @@ The main make targets are listed below.
 | `make signoff` | every stage to GDS, the ECO stage, the views, the whole sign-off and the project's own checks |
 | `make ci` | what CI runs |
 
-`make signoff` was run once from a clean checkout of commit 5a867ca, with 8
-threads (runs `route-2` and `signoff-4`). It took 7 minutes to the
-floorplan, 12 to place, 20 for the clock tree and its repair, 28 for global
-routing, 102 for detailed routing and 7 for the final step. The ECO stage
-then stopped in routing (run `eco-5`). The views took 5 minutes, the whole
-sign-off 20 and the project's own checks about 15, run by hand after it.
+`make signoff` was started from a clean checkout of commit f6d8920, with 8
+threads (run `route-3`). It took 5 minutes to the floorplan, 12 to place,
+13 for the clock tree and its repair, 21 for global routing, 103 for
+detailed routing and 6 for the final step. Its ECO stage failed, and a
+second `make signoff` at commit 3395534, which changes only the ECO
+stage's scripts, kept every earlier stage (inputs unchanged) and ran the
+ECO stage again; that one was stopped after 80 minutes in routing. The
+views, the sign-off (run `signoff-5`) and the project's own checks were
+then run by hand on the routed database, in a copy of the build.
 
 ## The project's own checks
 
