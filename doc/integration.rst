@@ -9,11 +9,10 @@ Sliven-WCB is delivered to the chip as a hardened block, flat in ASAP7, with
 the views below. ``make views`` writes them from the final database into
 ``build/wcb/views``, and ``make views-check`` checks them against the
 specification, the RTL and the netlist. The figures in these notes come from
-the routed database of run route-1 and its sign-off, run signoff-3. Each
-table names its run in its caption, so that it can be updated from the final
-run. The views of the later run route-2 were built and read back by the
-view checks, which all passed, but its figures are not yet carried into
-these notes. The block is not signed off, and its open items are listed in
+the routed database of run route-1 and its sign-off, run signoff-3, except
+where a table names run route-3 (the clock insertion and the drop, from
+route-3's routed database and its sign-off, run signoff-5). Each table names
+its run in its caption, so that it can be updated from the final run. The block is not signed off, and its open items are listed in
 the project README.
 
 The hand-off views are listed below.
@@ -79,23 +78,25 @@ register behind a clock pin is inside the block, so the parent sees each
 clock as a sink with the insertion delay below, taken from the project's
 clock report (``make clock-report``) with the sign-off derates.
 
-.. table:: Clock insertion delay at the registers (run route-1, clock report)
+.. table:: Clock insertion delay at the registers (run route-3, clock report)
 
    ============  ======  ==========  ==========  ==========  ================
    Clock         Corner  Earliest    Mean        Latest      Registers
    ============  ======  ==========  ==========  ==========  ================
-   ``clk``       SS      284.2 ps    416.8 ps    488.1 ps    10,864
-   ``clk``       FF      160.9 ps    246.2 ps    313.0 ps    10,864
-   ``ring_clk``  SS      61.8 ps     74.1 ps     75.6 ps     65
-   ``ring_clk``  FF      36.1 ps     43.2 ps     44.5 ps     65
+   ``clk``       SS      369.3 ps    486.3 ps    539.3 ps    10,852
+   ``clk``       FF      221.9 ps    291.7 ps    340.3 ps    10,852
+   ``ring_clk``  SS      64.7 ps     78.6 ps     80.6 ps     65
+   ``ring_clk``  FF      37.7 ps     46.4 ps     48.3 ps     65
    ============  ======  ==========  ==========  ==========  ================
 
 The earliest figure is the early arrival, and the mean and latest are late
 arrivals. The port budgets of the block count from the mean arrival at the
-registers, as sign-off measures it (0.391 ns at SS and 0.231 ns at FF on
-``clk``, run signoff-3). The timing models state the insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin,
-without derates.
+registers of the port paths, as sign-off measures it (456.5 ps at SS,
+339.8 ps at TT and 274.2 ps at FF on ``clk``, run signoff-5). The timing
+models state the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin, without derates. The
+figures are those of the routed database of run route-3 before its ECO
+stage, which is not signed off.
 
 The parent must balance its own registers that talk to the block against
 this insertion delay, and must declare ``clk`` and ``ring_clk`` asynchronous
@@ -299,22 +300,20 @@ The parent supplies each rail at the bumps. The drop inside the block, from
 the bumps to the cell pins, is given below at the power of the workload run
 on the final netlist, at the typical corner (0.70 V).
 
-.. table:: Static drop inside the block (run signoff-3)
+.. table:: Static drop inside the block (run signoff-5)
 
    ======  =========================  =========================
    Rail    At the workload's power    At 1.25 times the power
    ======  =========================  =========================
-   VDD     7.24 mV (1.03%)            9.05 mV (1.29%)
-   VSS     7.95 mV (1.14%)            9.94 mV (1.42%)
+   VDD     7.91 mV (1.13%)            9.88 mV (1.41%)
+   VSS     8.73 mV (1.25%)            10.91 mV (1.56%)
    ======  =========================  =========================
 
-The power was 57.1 mW, of which the twelve macros count 24.6 mW at the
-limits' 2 mW each, so the power and both drops are estimates. Run signoff-3
-averaged the power over the whole workload run of 3,898 ns, reset and drain
-included, and not over its sustained window from 1,215 to 3,033 ns, so the
-figures are below the peak workload's. The IR report refuses a sign-off
-output whose activity is not that window, and the final figures come from a
-sign-off run that counts it. The specification's limit is 3% per rail at
+The power was 68.7 mW over the workload run's sustained window, from 1,215
+to 3,033 ns, of which the twelve macros count 24.9 mW at the limits' 2 mW
+each, so the power and both drops are estimates (``tests/ir/ir_report.py``
+on the output of run signoff-5, on route-3's routed database, which is not
+signed off). The specification's limit is 3% per rail at
 1.25 times the peak workload's power.
 
 

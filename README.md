@@ -62,7 +62,7 @@ results.
 | Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.25% at 68.7 mW | signoff-5 | met |
 | Crossings, equivalence, RTL match | clean | clean | signoff-5 | met |
 | Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-5 | met |
-| Scan shift through all nine chains | every chain | see the own checks below | route-3 | see below |
+| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-3 | met |
 
 Power and drop are taken over the workload run's sustained window (1,215
 to 3,033 ns), which is the peak that the limits mean. The SRAM models carry
@@ -164,18 +164,19 @@ then run by hand on the routed database, in a copy of the build.
 ## The project's own checks
 
 The checks that the sign-off command does not make are short scripts of the
-project's own, listed below with their result on run `route-2`, run by hand
-after its sign-off. Each was seen to fail on a bad input, as the last column
+project's own, listed below with their result on the routed database of run
+`route-3`, run by hand after its sign-off (run `signoff-5`): 6 passed and
+the clock report failed. Each was seen to fail on a bad input, as the last column
 says.
 
 | Check | Script | Result | Seen to fail on |
 |---|---|---|---|
 | Floorplan and scan targets (utilization, outline, macros, keep-outs, pins, chains, layers) | `flow/check_floorplan.tcl` | passes | a pin moved to the wrong edge (`tests/cases/pin_wrong_edge`, in CI) |
-| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 13.2% of 77,137 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
+| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.3% of 71,263 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
 | No control output unknown after reset (Icarus, four-state) | `tests/xprop/run.sh` | passes | the same run with the reset never asserted (`+skip_reset`) |
 | Scan shift through every chain | `tests/scan/run_scan_shift.sh` | 9 of 9 chains on the routed netlist | a placed netlist with one chain cut, in a temporary copy |
-| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.49% VDD, 1.60% VSS at 1.25 times the sustained window's power (run signoff-4) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
-| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | fails: port registers -57.8 to +101.4 ps of the mean at SS, clock-pin slew 79.6 ps at TT, one macro's lead 58.8 ps at SS against 60 | the routed database of run route-1, which missed all three (run cts-5) |
+| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.41% VDD, 1.56% VSS at 1.25 times the sustained window's power (run signoff-5) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
+| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | fails at every corner: port registers up to 52.9 ps (SS), 46.0 ps (TT) and 42.0 ps (FF) from the mean against 40; clock-pin slew 98.7, 95.4 and 95.9 ps against 80, 55 and 45; the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
 | Views read back: outline, pins by edge and layer, model ports and arcs against the netlist, constraints per mode | `tests/views/run.sh` (`make views-check`) | passes, 6 of 6 (abstract, GDS, models at SS and FF, constraints of both modes) | twelve bad views, such as a shrunk outline, a moved pin and a shifted arc (`tests/views/cases/run.sh`, in CI) |
 
 Two generators serve the sign-off configuration. `flow/bump_sources.tcl`
