@@ -59,3 +59,21 @@ setup and slew were removed.
 
 Not run: ``signoff run --release`` on this database, since it is not the
 final one.
+
+The project's own checks
+------------------------
+
+``make own-checks`` on the same database: 6 passed, 1 failed.
+
+.. code-block:: text
+
+   clock-report   fails at every corner:
+                  MISS clock clk: port registers up to 52.9 ps from the mean, target 40   (SS)
+                  MISS clock pin slew 98.7 ps at u_combine/g_entry[20].tag_q[26]$_DFF_P_/CLK, target 80   (SS)
+                  port registers 46.0 ps (TT), 42.0 ps (FF); clock pin slew 95.4 ps (TT, target 55), 95.9 ps (FF, target 45)
+   xprop          XPROP PASS, 2087 cycles, 0 with an unknown control output
+   vt-share       SLVT 14.3% of 71,263 cells, limit 35%
+   floorplan      all items passed
+   scan-shift     SCAN SHIFT PASS, 9 of 9 chains on the routed netlist
+   ir-report      1.41% VDD, 1.56% VSS at 1.25 times the workload's power, estimates
+   views-check    6 passed, 0 failed (abstract, GDS, models at SS and FF, constraints of both modes)
