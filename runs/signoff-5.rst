@@ -32,9 +32,12 @@ Verdict
   12 combine entry tag registers, against 60 ps (79.6 ps in run
   signoff-4).
 - ``record`` fails because ``runs/signoff.csv`` held run signoff-4's
-  figures; the file was written again from this database by ``signoff run
-  --record`` (setup +2.0 ps for -95.9, cell area 10,351 um2 for 10,772,
-  power 68.7 mW for 70.8, wire 608,983 um for 625,848).
+  figures. A second run of the whole sign-off on the same database,
+  ``signoff run signoff/wcb.toml --record``, wrote the file again (setup
+  +2.0 ps for -95.9, cell area 10,351 um2 for 10,772, power 68.7 mW for
+  70.8, wire 608,983 um for 625,848). Its figures equal those of the first
+  run but for the RTL simulation's time, and its verdict is the same with
+  ``record`` not applicable.
 
 Figures
 -------
