@@ -107,6 +107,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN  = 18
 
+# The ECO stage repairs on the routed database's own extraction, which gave
+# the sign-off's figures within 0.1 ps of setup and 0.5 ps of hold on run
+# route-3 (signoff-5), so its margins only cover that difference
+export ECO_SETUP_MARGIN = 2
+export ECO_HOLD_MARGIN  = 2
+
 # Slew and capacitance repaired 20% inside the library limits, because the
 # extracted slew of run route-1 was up to 21% over the placed estimate
 export SLEW_MARGIN = 20

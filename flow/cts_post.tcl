@@ -35,6 +35,140 @@ proc driver_centre {net} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ----------------------------------------------------------------------------
+# Leaf buffers at their registers
+# ----------------------------------------------------------------------------
+
+# The global router gives the clock layers (M6 and M7) only to clock nets
+# that drive buffers; a net that drives registers is routed as a signal,
+# mostly on M2 and M3, which have over three times the resistance of M6 and
+# M7 per micron. The tree builder leaves some leaf buffers far from their
+# registers: in run route-3 a combine entry's leaf buffer stood 19 um from its 12 tag
+# registers, whose net was routed over 94 um and whose clock pins saw 95 ps
+# of slew at TT against 60. A leaf buffer (one that drives no tree buffer)
+# more than 15 um from the median of its loads moves to that median, with
+# the tree builder's dummy loads beside it; the distance is then crossed by
+# the single wire from its parent, on the clock layers. Moving every leaf
+# buffer more than 3 um away (run grt-3) met the slew but moved the mean
+# arrival 10 ps earlier and spread the port registers from 95 to 130 ps at
+# the global route; moving the branch buffers as well (run grt-4) spread
+# them further (up to 164 ps after the mean, on a global route of the tree
+# alone). Delay chains before clock gates, root buffers at the clock
+# port and the macro clock buffers (placed below) are left alone.
+set tree_move_min 15.0
+
+proc tree_buffer {inst} {
+    expr {[regexp {^BUF} [[$inst getMaster] getName]]
+          && ![string match delaybuf* [$inst getName]]
+          && ![string match clkload* [$inst getName]]}
+}
+
+# Loads of a tree buffer's output net: {other-loads dummies}
+proc tree_loads {inst} {
+    set net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        return {}
+    }
+    set loads {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || [$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match clkload* [$load getName]]} {
+            lappend dummies $load
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return [list $loads $dummies]
+}
+
+# A buffer's height: 0 when it drives no tree buffer, else one more than
+# the highest tree buffer it drives
+proc tree_height {inst} {
+    set name [$inst getName]
+    if {[info exists ::tree_heights($name)]} {
+        return $::tree_heights($name)
+    }
+    set ::tree_heights($name) 0
+    set height 0
+    foreach iterm [lindex [tree_loads $inst] 0] {
+        set load [$iterm getInst]
+        if {[tree_buffer $load]} {
+            set height [expr {max($height, [tree_height $load] + 1)}]
+        }
+    }
+    set ::tree_heights($name) $height
+    return $height
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {![tree_buffer $inst]} {
+        continue
+    }
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [llength [[$iterm getNet] getBTerms]] > 0} {
+            set at_port 1
+        }
+    }
+    if {$at_port || [llength [tree_loads $inst]] == 0} {
+        continue
+    }
+    lappend tree_buffers [list [tree_height $inst] $inst]
+}
+
+set tree_moved {0 0}
+set tree_distance {0.0 0.0}
+foreach entry [lsort -integer -index 0 $tree_buffers] {
+    lassign $entry height inst
+    if {$height > 0} {
+        continue
+    }
+    lassign [tree_loads $inst] loads dummies
+    if {[llength $loads] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set upper [expr {[llength $xs] / 2}]
+    set lower [expr {([llength $xs] - 1) / 2}]
+    set box [$inst getBBox]
+    set dx [expr {([lindex $xs $lower] + [lindex $xs $upper]) / 2 - ([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([lindex $ys $lower] + [lindex $ys $upper]) / 2 - ([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {(abs($dx) + abs($dy)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance < $tree_move_min} {
+        continue
+    }
+    foreach moved [concat [list $inst] $dummies] {
+        lassign [$moved getLocation] x y
+        $moved setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        $moved setPlacementStatus PLACED
+    }
+    set kind [expr {$height == 0 ? 0 : 1}]
+    lset tree_moved $kind [expr {[lindex $tree_moved $kind] + 1}]
+    lset tree_distance $kind [expr {[lindex $tree_distance $kind] + $distance}]
+}
+puts [format "cts_post: %d leaf buffers moved to their loads' median, %.0f um in all;\
+    %d branch buffers, %.0f um" [lindex $tree_moved 0] [lindex $tree_distance 0] \
+    [lindex $tree_moved 1] [lindex $tree_distance 1]]
+
 # Arrival times need propagated clocks, so the constraints are read here
 # once before the macro pins move, and again after it below.
 set ::clock_tree_built 1

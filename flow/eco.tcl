@@ -15,8 +15,8 @@ source $::env(CONSTRAINTS_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 5}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 2}]
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -135,6 +135,11 @@ proc timing {label} {
 
 lassign [extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/eco_before.spef] \
     unannotated_before partial_before
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when read; read them again on the extracted
+# parasitics, so that the repair times the ports as the sign-off does
+source $::env(CONSTRAINTS_SDC)
 set before [timing before]
 report_check_types -max_slew -violators -scenes slow
 
@@ -235,95 +240,109 @@ dict for {name state} [cell_state $block] {
 }
 puts "eco: [llength $added] cells added, [llength $resized] resized, $swapped swapped"
 
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Routing of changed nets
-# ----------------------------------------------------------------------------
-
-# A net is routed again when its pins changed or one of its cells was
-# added, moved or given another footprint
-set reroute [dict create]
-set pins_after [net_pins $block]
-dict for {net pins} $pins_after {
-    if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} {
-        dict set reroute $net 1
-    }
-}
-dict for {name state} [cell_state $block] {
-    if {![dict exists $cells_before $name]} {
-        continue
-    }
-    set old [dict get $cells_before $name]
-    if {[lrange $old 1 2] eq [lrange $state 1 2] && [same_footprint [lindex $old 0] [lindex $state 0]]} {
-        continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [signal_net $net]} {
-            dict set reroute [$net getName] 1
-        }
-    }
-}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [signal_net $net]} {
-            dict set reroute [$net getName] 1
-        }
-    }
-}
-puts "eco: [dict size $reroute] nets changed by the repair"
-
-global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Every changed net loses its wires, if the global route left any, and
-# every signal net without wires is routed again: the changed ones and
-# those whose wires the global route destroyed (flavour swaps among them)
-dict for {name _} $reroute {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set reroute [dict create]
-foreach net [$block getNets] {
-    if {[signal_net $net] && [$net getWire] eq "NULL"} {
-        dict set reroute [$net getName] 1
-    }
-}
-puts "eco: [dict size $reroute] nets to route again"
-
-# The routed database carries the global route's guides of every net. The
-# detailed router lays tracks for every guide it reads, also over nets that
-# keep their wires. Only the nets that are routed again keep their guides;
-# the rest keep their wires, which the router's first passes leave alone.
-set guided 0
+# Flavour swaps keep every pin shape, so their wires stay valid. With no
+# cell added, resized or moved, the incremental global route is left open:
+# its end would destroy the wires of every net on a swapped cell, and the
+# detailed router, which sweeps the whole die on each pass, would have to
+# route them again (about 20 minutes a pass at 8 threads, run route-3).
 set kept_guides [dict create]
-foreach net [$block getNets] {
-    if {[dict exists $reroute [$net getName]]} {
-        if {[llength [$net getGuides]] == 0} {
-            utl::error FLW 964 "eco: net [$net getName] is to be routed again but has no guides"
-        }
-        incr guided
-    } elseif {[llength [$net getGuides]] > 0} {
-        set saved {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend saved [list [$guide getLayer] [$guide getViaLayer] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-        }
-        dict set kept_guides [$net getName] $saved
-        $net clearGuides
+if {[llength $added] == 0 && [llength $resized] == 0} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
+    set reroute [dict create]
+    puts "eco: flavour swaps only, every wire kept and no net routed again"
+} else {
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # ----------------------------------------------------------------------------
+    # Routing of changed nets
+    # ----------------------------------------------------------------------------
+
+    # A net is routed again when its pins changed or one of its cells was
+    # added, moved or given another footprint
+    set reroute [dict create]
+    set pins_after [net_pins $block]
+    dict for {net pins} $pins_after {
+        if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} {
+            dict set reroute $net 1
+        }
+    }
+    dict for {name state} [cell_state $block] {
+        if {![dict exists $cells_before $name]} {
+            continue
+        }
+        set old [dict get $cells_before $name]
+        if {[lrange $old 1 2] eq [lrange $state 1 2] && [same_footprint [lindex $old 0] [lindex $state 0]]} {
+            continue
+        }
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [signal_net $net]} {
+                dict set reroute [$net getName] 1
+            }
+        }
+    }
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [signal_net $net]} {
+                dict set reroute [$net getName] 1
+            }
+        }
+    }
+    puts "eco: [dict size $reroute] nets changed by the repair"
+
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+    # Every changed net loses its wires, if the global route left any, and
+    # every signal net without wires is routed again: the changed ones and
+    # those whose wires the global route destroyed (flavour swaps among them)
+    dict for {name _} $reroute {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set reroute [dict create]
+    foreach net [$block getNets] {
+        if {[signal_net $net] && [$net getWire] eq "NULL"} {
+            dict set reroute [$net getName] 1
+        }
+    }
+    puts "eco: [dict size $reroute] nets to route again"
+
+    # The routed database carries the global route's guides of every net. The
+    # detailed router lays tracks for every guide it reads, also over nets that
+    # keep their wires. Only the nets that are routed again keep their guides;
+    # the rest keep their wires, which the router's first passes leave alone.
+    set guided 0
+    set kept_guides [dict create]
+    foreach net [$block getNets] {
+        if {[dict exists $reroute [$net getName]]} {
+            if {[llength [$net getGuides]] == 0} {
+                utl::error FLW 964 "eco: net [$net getName] is to be routed again but has no guides"
+            }
+            incr guided
+        } elseif {[llength [$net getGuides]] > 0} {
+            set saved {}
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                lappend saved [list [$guide getLayer] [$guide getViaLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+            }
+            dict set kept_guides [$net getName] $saved
+            $net clearGuides
+        }
+    }
+    puts "eco: guides kept for $guided nets, cleared for [dict size $kept_guides]"
 }
-puts "eco: guides kept for $guided nets, cleared for [dict size $kept_guides]"
 
 # Net of a name in the router's message: a net, or the net on a pin
 proc message_net {block word} {

@@ -18,3 +18,25 @@ set_global_routing_layer_adjustment M7 0.15
 # Clock nets above the macros (run grt-1)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Port budgets against the routed estimate's mean clock arrival
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read (constraints/wcb_func.sdc).
+# The tree stage chose it on placement estimates and wrote it into the
+# stage's SDC, so this stage repaired against a register that was no longer
+# at the mean: in run route-3 it arrived about 25 ps after the mean at FF,
+# the repair saw +18 ps of hold on rwd_data[435], and the sign-off, which
+# chooses again, found -10.8 ps. The constraints are read again before the
+# timing repair, with the global route's parasitics, so that the repair
+# times the ports as the sign-off does.
+rename repair_timing_helper orfs_repair_timing_helper
+proc repair_timing_helper {args} {
+    set ::clock_tree_built 1
+    source $::env(CONSTRAINTS_SDC)
+    estimate_parasitics -global_routing
+    puts "grt_pre: constraints read again before the timing repair"
+    orfs_repair_timing_helper {*}$args
+}
