@@ -32,3 +32,5 @@ release-check-1,5a867ca,signoff --release,-95.9,,3.4,0,0,10772,SIGNOFF FAIL: 25 
 eco-6,3395534,eco (trials),-2.5,-2.5,5.0,,1187581,,trials on route-2: with the extraction in the ECO session the router counted 1187581 violations in its first pass with only 1902 guides; without it 412 and DRT-1231; repair_design stops on routes taken from wires (RSZ-0074); stage of 5ef01ad: 274 nets to route again with guides and 77865 nets without; extraction moved to a session of its own in 3395534 (490 at 30% on route-3)
 route-3,3395534,final,2.0,0,-10.8,0,0,10351,make signoff from a clean checkout of f6d8920 with the clock nets over the macros; detailed route 0 violations after 103 min (21534 in the first pass); ECO stage failed at 5ef01ad (1125265 router violations) and was stopped at 3395534 after 80 min in routing (1839 violations in its second pass); figures from the sign-off of the routed database
 signoff-5,3395534,signoff,2.0,,-10.8,0,0,10351,SIGNOFF FAIL: 24 passed; setup met; slew met; hold -10.8 ps at FF on 4 rwd_data inputs; open: clocks (port skew 50.2 ps at SS; clock slew 95.4 ps at TT on 12 pins); record against signoff-4's figures (file written again)
+grt-3,ba5c524,grt (trial),25.6,0,2.7,0,,,constraints read again before the global route repair: hold at FF -7.6 to +2.7 ps on route-3's placement; every leaf buffer over 3 um moved to its registers: clock pin slew 131.5 to 63.9 ps but port registers spread to -60.7/+69.1 ps at SS (global route estimate)
+grt-4,ba5c524,cts (trial),-129.6,,,,,,leaf and branch buffers moved to their loads: DRAM and RwD heads up to 164 ps after the mean on a global route of the tree alone (route-3: 42.3 ps); dropped
