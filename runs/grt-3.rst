@@ -7,8 +7,10 @@ Run grt-3 took the flow of commit ba5c524, with every leaf buffer more than
 clock tree and global routing stages, 8 threads, from the placement of run
 route-3 (its stages up to placement were copied, their inputs unchanged).
 It tried two changes, each against a miss of run signoff-5. The global
-route figures here were read with ``flow/clock_groups.tcl`` and
-``flow/clock_groups.py`` on each stage database, the sign-off figures from
+route figures here were read on each stage database by an earlier copy of
+``flow/clock_groups.tcl`` and ``flow/clock_groups.py`` (the committed
+script gives the same figures on route-3's global route database, hold at
+FF -7.8 against -7.6 ps), the sign-off figures from
 signoff-5's own timing tables.
 
 Hold at the ports

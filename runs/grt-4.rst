@@ -17,8 +17,9 @@ placement, ended at -8.4 ps of setup at SS, and its hold repair, which
 passed -59.7 ps on the way, inserted 6,372 buffers.
 
 It was judged on a global route of the tree stage's database alone
-(``flow/clock_groups.tcl`` with ``GROUPS_ROUTE=1``: layer settings of
-``flow/grt_pre.tcl``, no repair), against the same
+(the steps of ``flow/clock_groups.tcl`` with ``GROUPS_ROUTE=1``, run by an
+earlier copy of that script: layer settings of ``flow/grt_pre.tcl``, no
+repair), against the same
 measure on route-3's tree database:
 
 ==================================  ====================  ====================
