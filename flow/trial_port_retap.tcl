@@ -1,0 +1,196 @@
+# ============================================================================
+# trial_port_retap.tcl    Trial: port-register leaves re-tapped in their domain
+# ============================================================================
+
+# A trial, not part of the flow (run grt-6). Run from the project root with
+# DB (a global route database), TARGET (ps from the mean beyond which a leaf
+# counts as late or early), AIM (ps from the mean to aim for) and PS_PER_UM
+# (wire delay assumed per micron to a new tap). Each clock leaf buffer whose
+# port registers arrive beyond TARGET at SS on the global route estimate
+# is disconnected from its tree net and connected to the branch net of the
+# same clock domain (below the same gate, or the ungated tree) whose arrival,
+# plus the assumed wire delay, brings its registers nearest to AIM; the
+# changed nets are routed again globally, and the port registers' spread
+# and the worst setup and hold are printed before and after. The database
+# is not written.
+set libdir $::env(PLATFORM_DIR)/lib/NLDM
+proc corner_libs {tag} {
+    set libs {}
+    foreach family {AO INVBUF OA SEQ SIMPLE} { foreach vt {LVT RVT SLVT} {
+        set found [glob -nocomplain $::libdir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
+        lappend libs [string map [list _SS_nldm_ _${tag}_nldm_] [lindex $found 0]] } }
+    foreach macro {fakeregfile_64x64 fakeregfile_32x46} { lappend libs $::libdir/$macro.lib }
+    return $libs
+}
+define_corners ss ff
+foreach lib [corner_libs SS] { read_liberty -corner ss $lib }
+foreach lib [corner_libs FF] { read_liberty -corner ff $lib }
+read_db $::env(DB)
+set ::env(TEST_CONTROLS_FREE) 1
+set ::clock_tree_built 1
+if {![file isfile constraints/wcb_func.sdc]} { puts "trial_port_retap: FAIL run from the project root"; exit 1 }
+source constraints/wcb_func.sdc
+source flow/parasitics.tcl
+set ::env(MIN_ROUTING_LAYER) M2; set ::env(MAX_ROUTING_LAYER) M7; set ::env(MIN_CLK_ROUTING_LAYER) M6
+proc repair_timing_helper {args} {}
+source flow/grt_pre.tcl
+estimate_parasitics -global_routing
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+sta::set_cmd_scene [sta::find_scene ss]
+
+proc is_buf {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
+
+# port registers: D reached from an input port through buffers only, or Q reaching an output through buffers only
+proc port_regs {} {
+    set block [ord::get_db_block]
+    set regs {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set todo [list $net]; set seen {}
+        while {[llength $todo]} {
+            set n [lindex $todo 0]; set todo [lrange $todo 1 end]
+            if {[dict exists $seen [$n getName]]} continue
+            dict set seen [$n getName] 1
+            foreach it [$n getITerms] {
+                set i [$it getInst]
+                set m [[$i getMaster] getName]
+                if {[regexp {^(SDF|DFF)} $m]} {
+                    if {[$bterm getIoType] eq "INPUT" && [[$it getMTerm] getName] eq "D" } { dict set regs [$i getName] 1 }
+                    if {[$bterm getIoType] eq "OUTPUT" && [$it isOutputSignal]} { dict set regs [$i getName] 1 }
+                } elseif {[is_buf $i]} {
+                    foreach o [$i getITerms] {
+                        if {[$bterm getIoType] eq "INPUT" && [$o isOutputSignal] && [$o getNet] ne "NULL"} { lappend todo [$o getNet] }
+                        if {[$bterm getIoType] eq "OUTPUT" && [$o isInputSignal] && [$o getNet] ne "NULL" && $it ne $o && [$it isOutputSignal]} { lappend todo [$o getNet] }
+                    }
+                }
+            }
+        }
+    }
+    return $regs
+}
+
+proc arrival {inst} {
+    set p [get_pins [$inst getName]/CLK]
+    return [get_property $p arrival_max_rise]
+}
+proc pin_arrival {iterm} {
+    set p [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $p arrival_max_rise]
+}
+proc domain_root {net} {
+    for {set k 0} {$k < 64} {incr k} {
+        set d [$net getFirstOutput]
+        if {$d eq "NULL"} { return $net }
+        set i [$d getInst]
+        if {![regexp {^BUF} [[$i getMaster] getName]]} { return $net }
+        set nx ""
+        foreach it [$i getITerms] { if {[$it isInputSignal]} { set nx [$it getNet] } }
+        if {$nx eq "" || $nx eq "NULL"} { return $net }
+        set net $nx
+    }
+    return $net
+}
+proc measure {label regs} {
+    set all {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        set i [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$i getMaster] isBlock]} continue
+        lappend all [list [$i getName] [get_property $pin arrival_max_rise]]
+    }
+    set sum 0.0; foreach r $all { set sum [expr {$sum + [lindex $r 1]}] }
+    set mean [expr {$sum / [llength $all]}]
+    set lo 1e9; set hi -1e9; set over 0; set n 0
+    foreach r $all { if {[dict exists $regs [lindex $r 0]]} { incr n; set d [expr {[lindex $r 1]-$mean}]; set lo [expr {min($lo,$d)}]; set hi [expr {max($hi,$d)}]; if {abs($d) > 45.5} {incr over} } }
+    puts [format "trial_port_retap %s: mean %.1f, %d port registers from %+.1f to %+.1f, %d over 45.5" $label $mean $n $lo $hi $over]
+    puts [format "trial_port_retap %s: setup SS %.1f hold FF %.1f" $label [expr {[sta::worst_slack_scene [sta::find_scene ss] max]*1e12}] [expr {[sta::worst_slack_scene [sta::find_scene ff] min]*1e12}]]
+    return $mean
+}
+
+set regs [port_regs]
+set allregs {}
+foreach cell [all_registers -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isBlock]} { dict set allregs [$inst getName] 1 }
+}
+source flow/port_registers.tcl
+foreach r [dict keys [port_registers $allregs 4]] { dict set regs $r 1 }
+puts "trial_port_retap: [dict size $regs] port registers"
+set mean [measure before $regs]
+
+# leaves: nets driven by BUF whose loads include port registers
+set target [expr {$::env(TARGET)+0.0}]
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set d [$net getFirstOutput]; if {$d eq "NULL"} continue
+    set bi [$d getInst]
+    if {![regexp {^BUF} [[$bi getMaster] getName]]} continue
+    set worst -1e9; set first 1e9; set nport 0
+    foreach it [$net getITerms] {
+        set i [$it getInst]
+        if {[dict exists $regs [$i getName]] && [[$it getMTerm] getName] eq "CLK"} {
+            incr nport
+            set a [expr {[arrival $i] - $mean}]
+            set worst [expr {max($worst, $a)}]; set first [expr {min($first, $a)}]
+        }
+    }
+    if {$nport == 0} continue
+    if {$worst > $target} { lappend leaves [list late $worst $first $bi $net] }
+    if {$first < -$target} { lappend leaves [list early $worst $first $bi $net] }
+}
+puts "trial_port_retap: [llength $leaves] leaves beyond $target ps"
+
+# taps: BUF-driven clock nets
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set d [$net getFirstOutput]; if {$d eq "NULL"} continue
+    set i [$d getInst]
+    if {![regexp {^BUF} [[$i getMaster] getName]] || [string match macro_clock* [$net getName]]} continue
+    set branch 0
+    foreach it [$net getITerms] { if {[$it isInputSignal] && [regexp {^(BUF|ICG)} [[[$it getInst] getMaster] getName]]} { set branch 1 } }
+    if {!$branch} continue
+    set b [$i getBBox]
+    lappend taps [list $net [pin_arrival $d] [expr {([$b xMin]+[$b xMax])/2}] [expr {([$b yMin]+[$b yMax])/2}] [[domain_root $net] getName]]
+}
+global_route -start_incremental
+set moved 0
+foreach leaf $leaves {
+    lassign $leaf kind worst first bi net
+    set in ""
+    foreach it [$bi getITerms] { if {[$it isInputSignal]} { set in $it } }
+    set old [$in getNet]
+    set root [[domain_root $old] getName]
+    set a_in [pin_arrival $in]
+    set b [$bi getBBox]; set x [expr {([$b xMin]+[$b xMax])/2}]; set y [expr {([$b yMin]+[$b yMax])/2}]
+    set best ""
+    foreach tap $taps {
+        lassign $tap tnet ta tx ty troot
+        if {$troot ne $root || $tnet eq $net || $tnet eq $old} continue
+        set dist [expr {(abs($tx-$x)+abs($ty-$y))/double($dbu)}]
+        set shift [expr {$ta + $dist * $::env(PS_PER_UM) - $a_in}]
+        set new_worst [expr {$worst + $shift}]
+        set new_first [expr {$first + $shift}]
+        if {$kind eq "late"} {
+            if {$new_worst > $worst - 8 || $new_first < -$::env(AIM)} continue
+            set cost [expr {abs($new_worst - $::env(AIM)) + 0.2*$dist}]
+        } else {
+            if {$new_first < $first + 8 || $new_worst > $::env(AIM)} continue
+            set cost [expr {abs($new_first + $::env(AIM)) + 0.2*$dist}]
+        }
+        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $tnet $cost $new_worst $new_first $dist] }
+    }
+    if {$best eq ""} { puts [format "trial_port_retap: %s %s %+.1f/%+.1f no tap in %s" $kind [$net getName] $first $worst $root]; continue }
+    lassign $best tnet cost nw nf dist
+    $in disconnect
+    $in connect $tnet
+    incr moved
+    puts [format "trial_port_retap: %s %s %+.1f/%+.1f -> tap %s %.1f um, estimate %+.1f/%+.1f" $kind [$net getName] $first $worst [$tnet getName] $dist $nf $nw]
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+measure after $regs

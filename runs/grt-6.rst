@@ -1,0 +1,42 @@
+=====================================================
+Run grt-6: port-register leaves re-tapped (trial)
+=====================================================
+
+A trial on the global route database of run grt-5's leaves-only variant
+(the same as route-4's), with ``flow/trial_port_retap.tcl``, 4 threads. It
+is not part of the flow. Each clock leaf buffer whose port registers arrive
+beyond a bound at SS was disconnected from its tree net and connected to a
+branch net of the same clock domain (the ungated tree, or the tree below
+the same gate) chosen for its arrival plus 0.5 ps per micron of distance;
+the changed nets were routed again globally and the spread read again.
+Port registers here are those within four cells of a port
+(``flow/port_registers.tcl``) or reached from one through buffers only,
+1,732 registers; sign-off counts 3,050 on its own rule.
+
+=============================================  =============  =============
+Figure, SS, global route estimate              before         after
+=============================================  =============  =============
+Trial 1: bound +35 ps, aim +15 ps, late only
+  leaves re-tapped                                            6 (DRAM head)
+  port registers from the mean                 -47.5/+50.2    -47.9/+48.7
+  port registers over 45.5 ps                  119            65
+  setup at SS / hold at FF                     +9.9 / +8.0    +7.5 / -1.9
+Trial 2: bound 40 ps, aim 25 ps, late and early
+  leaves re-tapped                                            6 late, 33 early
+  port registers from the mean                 -47.5/+50.2    -52.2/+63.7
+  port registers over 45.5 ps                  119            52
+  setup at SS / hold at FF                     +9.9 / +8.0    +7.6 / -6.2
+=============================================  =============  =============
+
+The DRAM head's six late leaves all hang below one branch
+(``clkbuf_6_52_0_clk_regs``) and re-tapping them removed that group's tail
+in trial 1. In trial 2 the assumed wire delay was wrong by up to 25 ps
+on the longer taps (29 to 79 um), so some registers moved past the other
+bound; the RwD skid's and the flit register's early leaves (33, below their
+gates) had few taps in their own domains, and 9 flit leaves had none. The
+trial also counted the ring clock's leaves as early against the core
+clock's mean (they found no tap and were left alone). A usable step needs
+the tap's delay measured, not assumed, for instance by re-tapping in small
+batches with the estimate read again between them, and must run before the
+stage's hold repair, which the moves upset (hold at FF fell by 10 to 14 ps).
+It was not built into the flow this session.
