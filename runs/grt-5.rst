@@ -14,8 +14,9 @@ limited to buffers more than 15 um from the median of their loads:
   (1,125 um). Setup at the stage's end +22.5 ps, 4,673 hold buffers.
 
 Both were judged on a global route of the tree database alone
-(``flow/clock_groups.tcl`` with ``GROUPS_ROUTE=1``, SS), against route-3's
-tree database on the same measure. The leaves-only variant then ran the
+(``flow/clock_groups.tcl`` with ``GROUPS_ROUTE=1``, SS; the route-3 and
+far-leaves columns by an earlier copy of that script with the same steps),
+against route-3's tree database on the same measure. The leaves-only variant then ran the
 global route stage itself (``5_1_grt``, 6 threads), read by
 ``flow/clock_groups.tcl`` on the stage's database.
 
