@@ -120,77 +120,138 @@ foreach r [dict keys [port_registers $allregs 4]] { dict set regs $r 1 }
 puts "trial_port_retap: [dict size $regs] port registers"
 set mean [measure before $regs]
 
-# leaves: nets driven by BUF whose loads include port registers
-set target [expr {$::env(TARGET)+0.0}]
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set d [$net getFirstOutput]; if {$d eq "NULL"} continue
-    set bi [$d getInst]
-    if {![regexp {^BUF} [[$bi getMaster] getName]]} continue
-    set worst -1e9; set first 1e9; set nport 0
+# Port-register leaves of the core clock beyond the bound: {kind worst first buffer net}
+proc leaf_list {regs mean target} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set d [$net getFirstOutput]; if {$d eq "NULL"} continue
+        set bi [$d getInst]
+        if {![regexp {^BUF} [[$bi getMaster] getName]]} continue
+        if {[[domain_root $net] getName] eq "ring_clk"} continue
+        set worst -1e9; set first 1e9; set nport 0
+        foreach it [$net getITerms] {
+            set i [$it getInst]
+            if {[dict exists $regs [$i getName]] && [[$it getMTerm] getName] eq "CLK"} {
+                incr nport
+                set a [expr {[arrival $i] - $mean}]
+                set worst [expr {max($worst, $a)}]; set first [expr {min($first, $a)}]
+            }
+        }
+        if {$nport == 0} continue
+        if {$worst > $target} { lappend leaves [list late $worst $first $bi $net] }
+        if {$first < -$target} { lappend leaves [list early $worst $first $bi $net] }
+    }
+    return $leaves
+}
+
+# Branch nets of the tree: {net arrival x y domain}
+proc tap_list {} {
+    set taps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set d [$net getFirstOutput]; if {$d eq "NULL"} continue
+        set i [$d getInst]
+        if {![regexp {^BUF} [[$i getMaster] getName]] || [string match macro_clock* [$net getName]]} continue
+        set branch 0
+        foreach it [$net getITerms] { if {[$it isInputSignal] && [regexp {^(BUF|ICG)} [[[$it getInst] getMaster] getName]]} { set branch 1 } }
+        if {!$branch} continue
+        set b [$i getBBox]
+        lappend taps [list $net [pin_arrival $d] [expr {([$b xMin]+[$b xMax])/2}] [expr {([$b yMin]+[$b yMax])/2}] [[domain_root $net] getName]]
+    }
+    return $taps
+}
+
+proc leaf_input {bi} {
+    foreach it [$bi getITerms] { if {[$it isInputSignal]} { return $it } }
+}
+
+# Leaf net name -> {worst first} of its port registers
+proc leaf_span {regs mean net} {
+    set worst -1e9; set first 1e9
     foreach it [$net getITerms] {
         set i [$it getInst]
         if {[dict exists $regs [$i getName]] && [[$it getMTerm] getName] eq "CLK"} {
-            incr nport
             set a [expr {[arrival $i] - $mean}]
             set worst [expr {max($worst, $a)}]; set first [expr {min($first, $a)}]
         }
     }
-    if {$nport == 0} continue
-    if {$worst > $target} { lappend leaves [list late $worst $first $bi $net] }
-    if {$first < -$target} { lappend leaves [list early $worst $first $bi $net] }
+    return [list $worst $first]
 }
-puts "trial_port_retap: [llength $leaves] leaves beyond $target ps"
 
-# taps: BUF-driven clock nets
-set taps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set d [$net getFirstOutput]; if {$d eq "NULL"} continue
-    set i [$d getInst]
-    if {![regexp {^BUF} [[$i getMaster] getName]] || [string match macro_clock* [$net getName]]} continue
-    set branch 0
-    foreach it [$net getITerms] { if {[$it isInputSignal] && [regexp {^(BUF|ICG)} [[[$it getInst] getMaster] getName]]} { set branch 1 } }
-    if {!$branch} continue
-    set b [$i getBBox]
-    lappend taps [list $net [pin_arrival $d] [expr {([$b xMin]+[$b xMax])/2}] [expr {([$b yMin]+[$b yMax])/2}] [[domain_root $net] getName]]
-}
-global_route -start_incremental
-set moved 0
-foreach leaf $leaves {
-    lassign $leaf kind worst first bi net
-    set in ""
-    foreach it [$bi getITerms] { if {[$it isInputSignal]} { set in $it } }
-    set old [$in getNet]
-    set root [[domain_root $old] getName]
-    set a_in [pin_arrival $in]
-    set b [$bi getBBox]; set x [expr {([$b xMin]+[$b xMax])/2}]; set y [expr {([$b yMin]+[$b yMax])/2}]
-    set best ""
-    foreach tap $taps {
-        lassign $tap tnet ta tx ty troot
-        if {$troot ne $root || $tnet eq $net || $tnet eq $old} continue
-        set dist [expr {(abs($tx-$x)+abs($ty-$y))/double($dbu)}]
-        set shift [expr {$ta + $dist * $::env(PS_PER_UM) - $a_in}]
-        set new_worst [expr {$worst + $shift}]
-        set new_first [expr {$first + $shift}]
-        if {$kind eq "late"} {
-            if {$new_worst > $worst - 8 || $new_first < -$::env(AIM)} continue
-            set cost [expr {abs($new_worst - $::env(AIM)) + 0.2*$dist}]
-        } else {
-            if {$new_first < $first + 8 || $new_worst > $::env(AIM)} continue
-            set cost [expr {abs($new_first + $::env(AIM)) + 0.2*$dist}]
+set target [expr {$::env(TARGET) + 0.0}]
+set aim    [expr {$::env(AIM) + 0.0}]
+set rounds [expr {[info exists ::env(ROUNDS)] ? $::env(ROUNDS) : 4}]
+set used {}
+set tried {}
+set kept 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set leaves [leaf_list $regs $mean $target]
+    set taps [tap_list]
+    global_route -start_incremental
+    set moves {}
+    foreach leaf $leaves {
+        lassign $leaf kind worst first bi net
+        set in [leaf_input $bi]
+        set old [$in getNet]
+        set root [[domain_root $old] getName]
+        set a_in [pin_arrival $in]
+        set b [$bi getBBox]; set x [expr {([$b xMin]+[$b xMax])/2}]; set y [expr {([$b yMin]+[$b yMax])/2}]
+        set best ""
+        foreach tap $taps {
+            lassign $tap tnet ta tx ty troot
+            set tname [$tnet getName]
+            if {$troot ne $root || $tnet eq $net || $tnet eq $old} continue
+            if {[dict exists $used $tname] || [dict exists $tried [$net getName],$tname]} continue
+            set dist [expr {(abs($tx-$x)+abs($ty-$y))/double($dbu)}]
+            set shift [expr {$ta + $dist * $::env(PS_PER_UM) - $a_in}]
+            set new_worst [expr {$worst + $shift}]
+            set new_first [expr {$first + $shift}]
+            if {$kind eq "late"} {
+                if {$new_worst > $worst - 5 || $new_first < -$aim} continue
+                set cost [expr {abs($new_worst - $aim / 2) + 0.2 * $dist}]
+            } else {
+                if {$new_first < $first + 5 || $new_worst > $aim} continue
+                set cost [expr {abs($new_first + $aim / 2) + 0.2 * $dist}]
+            }
+            if {$best eq "" || $cost < [lindex $best 1]} { set best [list $tnet $cost $new_worst $new_first $dist] }
         }
-        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $tnet $cost $new_worst $new_first $dist] }
+        if {$best eq ""} continue
+        lassign $best tnet cost nw nf dist
+        $in disconnect
+        $in connect $tnet
+        dict set used [$tnet getName] 1
+        dict set tried [$net getName],[$tnet getName] 1
+        lappend moves [list $kind $worst $first $bi $net $old $tnet $nf $nw]
     }
-    if {$best eq ""} { puts [format "trial_port_retap: %s %s %+.1f/%+.1f no tap in %s" $kind [$net getName] $first $worst $root]; continue }
-    lassign $best tnet cost nw nf dist
-    $in disconnect
-    $in connect $tnet
-    incr moved
-    puts [format "trial_port_retap: %s %s %+.1f/%+.1f -> tap %s %.1f um, estimate %+.1f/%+.1f" $kind [$net getName] $first $worst [$tnet getName] $dist $nf $nw]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set mean [measure "round $round ([llength $moves] moves)" $regs]
+    # Undo the moves that overshot the other bound or did not help
+    global_route -start_incremental
+    set undone 0
+    foreach move $moves {
+        lassign $move kind worst first bi net old tnet nf nw
+        lassign [leaf_span $regs $mean $net] new_worst new_first
+        set good [expr {$kind eq "late" ? ($new_worst < $worst - 3 && $new_first > -$target)
+                                        : ($new_first > $first + 3 && $new_worst < $target)}]
+        puts [format "trial_port_retap: round %d %s %s %+.1f/%+.1f -> %s: predicted %+.1f/%+.1f, now %+.1f/%+.1f%s" \
+            $round $kind [$net getName] $first $worst [$tnet getName] $nf $nw $new_first $new_worst [expr {$good ? "" : ", undone"}]]
+        if {!$good} {
+            set in [leaf_input $bi]
+            $in disconnect
+            $in connect $old
+            dict unset used [$tnet getName]
+            incr undone
+        } else {
+            incr kept
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set mean [measure "round $round, $undone undone" $regs]
+    if {[llength $moves] == 0} break
 }
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-measure after $regs
+puts "trial_port_retap: $kept leaves re-tapped"

@@ -2,7 +2,7 @@
 Run grt-6: port-register leaves re-tapped (trial)
 =====================================================
 
-A trial on the global route database of run grt-5's leaves-only variant
+Trials on the global route database of run grt-5's leaves-only variant
 (the same as route-4's), with ``flow/trial_port_retap.tcl``, 4 threads. It
 is not part of the flow. Each clock leaf buffer whose port registers arrive
 beyond a bound at SS was disconnected from its tree net and connected to a
@@ -16,12 +16,12 @@ Port registers here are those within four cells of a port
 =============================================  =============  =============
 Figure, SS, global route estimate              before         after
 =============================================  =============  =============
-Trial 1: bound +35 ps, aim +15 ps, late only
+Trial 1: bound +35 ps, aim +15 ps, late only, in one pass
   leaves re-tapped                                            6 (DRAM head)
   port registers from the mean                 -47.5/+50.2    -47.9/+48.7
   port registers over 45.5 ps                  119            65
   setup at SS / hold at FF                     +9.9 / +8.0    +7.5 / -1.9
-Trial 2: bound 40 ps, aim 25 ps, late and early
+Trial 2: bound 40 ps, aim 25 ps, late and early, in one pass
   leaves re-tapped                                            6 late, 33 early
   port registers from the mean                 -47.5/+50.2    -52.2/+63.7
   port registers over 45.5 ps                  119            52
@@ -39,4 +39,23 @@ clock's mean (they found no tap and were left alone). A usable step needs
 the tap's delay measured, not assumed, for instance by re-tapping in small
 batches with the estimate read again between them, and must run before the
 stage's hold repair, which the moves upset (hold at FF fell by 10 to 14 ps).
-It was not built into the flow this session.
+Trial 3 re-tapped in measured rounds (the script as committed): at most
+one new load per branch net, the estimate read again after each round,
+and every move undone whose leaf did not gain 3 ps or passed the other
+bound. Bound 40 ps, aim within 35 ps, 0.5 ps per micron assumed:
+
+.. code-block:: text
+
+   before:              1732 port registers from -47.5 to +50.2, 119 over 45.5; setup SS +9.9, hold FF +8.0
+   round 1 (16 moves):  from -56.6 to +56.9,  22 over; setup SS -36.3, hold FF -34.7
+   round 1, 3 undone:   from -61.0 to +56.9,   9 over; setup SS  -6.8, hold FF  -6.3
+   rounds 2 and 3:      no move kept; 13 leaves re-tapped in all
+
+The five DRAM head leaves kept moved from +47 to +50 ps to -2 to -22 ps
+(predicted +2 to +23 ps: a tap on the clock layers is faster than assumed),
+and the RwD skid's early leaves from -44 to -47 ps to -20 to -43 ps. The
+new extremes (-61.0 and +56.9 ps) are registers whose own leaves did not
+move: a leaf taken off a branch lightens it, so its remaining leaves
+arrive earlier, and the undo check looked only at the moved leaf. The
+step would have to read every leaf of a changed branch before keeping a
+move. It was not built into the flow this session.
