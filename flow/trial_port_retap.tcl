@@ -184,15 +184,39 @@ set aim    [expr {$::env(AIM) + 0.0}]
 set rounds [expr {[info exists ::env(ROUNDS)] ? $::env(ROUNDS) : 4}]
 set used {}
 set tried {}
+set early_mode [expr {[info exists ::env(EARLY)] ? $::env(EARLY) : "retap"}]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_estimate 12.0
+set delay_count 0
 set kept 0
 for {set round 1} {$round <= $rounds} {incr round} {
     set leaves [leaf_list $regs $mean $target]
     set taps [tap_list]
+    set used {}
     global_route -start_incremental
     set moves {}
     foreach leaf $leaves {
         lassign $leaf kind worst first bi net
         set in [leaf_input $bi]
+        if {$kind eq "early" && $early_mode eq "delay"} {
+            # A delay buffer before the leaf: the branch keeps its load
+            if {$worst + $delay_estimate > $aim} continue
+            set old [$in getNet]
+            set buffer [odb::dbInst_create $block $delay_master port_delay_$delay_count]
+            set delay_net [odb::dbNet_create $block port_delay_net_$delay_count]
+            incr delay_count
+            $delay_net setSigType CLOCK
+            [$buffer findITerm A] connect $old
+            [$buffer findITerm Y] connect $delay_net
+            $in disconnect
+            $in connect $delay_net
+            lassign [$bi getLocation] lx ly
+            $buffer setLocation $lx $ly
+            $buffer setPlacementStatus PLACED
+            lappend moves [list $kind $worst $first $bi $net $old $buffer \
+                [expr {$first + $delay_estimate}] [expr {$worst + $delay_estimate}]]
+            continue
+        }
         set old [$in getNet]
         set root [[domain_root $old] getName]
         set a_in [pin_arrival $in]
@@ -242,7 +266,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set in [leaf_input $bi]
             $in disconnect
             $in connect $old
-            dict unset used [$tnet getName]
+            if {[string match port_delay_* [$tnet getName]]} {
+                set delay_net [[$tnet findITerm Y] getNet]
+                foreach it [$tnet getITerms] { $it disconnect }
+                odb::dbInst_destroy $tnet
+                odb::dbNet_destroy $delay_net
+            } else {
+                dict unset used [$tnet getName]
+            }
             incr undone
         } else {
             incr kept
