@@ -58,4 +58,23 @@ new extremes (-61.0 and +56.9 ps) are registers whose own leaves did not
 move: a leaf taken off a branch lightens it, so its remaining leaves
 arrive earlier, and the undo check looked only at the moved leaf. The
 step would have to read every leaf of a changed branch before keeping a
-move. It was not built into the flow this session.
+move.
+
+Trial 4 left the branches alone for the early leaves: each early leaf got a
+BUFx2 in front of its input (``EARLY=delay``), so its branch keeps the same
+load, and the late leaves were re-tapped with 0.1 ps per micron assumed,
+one new load per branch net in each round:
+
+.. code-block:: text
+
+   before:              1732 port registers from -47.5 to +50.2, 119 over 45.5; setup SS +9.9, hold FF  +8.0
+   round 1 (49 moves):  from -45.4 to +48.7, 1 over, none undone;              setup SS +9.9, hold FF  +6.4
+   round 2 (12 moves):  from -38.2 to +48.6, 1 over, none undone;              setup SS +9.9, hold FF +10.1
+   61 leaves changed in all: 6 DRAM head leaves re-tapped, 55 delay buffers
+
+Each delay buffer added 16 ps (12 ps assumed), and the six DRAM head
+leaves came to +6 to +21 ps. One port register stays at +48.6 ps; it was
+not identified in this trial. This is the step to build into the global
+route stage, before its timing repair, for the next routed run. It was not
+built into the flow this session, because the run that this session signs
+off (route-4) had already passed that stage.
