@@ -78,3 +78,25 @@ not identified in this trial. This is the step to build into the global
 route stage, before its timing repair, for the next routed run. It was not
 built into the flow this session, because the run that this session signs
 off (route-4) had already passed that stage.
+
+Trial 5 moved the same steps into the global route stage: branch
+``port-balance`` holds ``flow/port_balance.tcl``, sourced by
+``flow/grt_pre.tcl`` after the constraints are read again and before the
+stage's timing repair, with gated leaves (a clock gate that drives
+registers itself) taken in as well. On route-4's tree database the stage's
+log read:
+
+.. code-block:: text
+
+   port_balance: before, port registers -47.5 to +50.2 ps from the mean, 119 over 45.5 ps
+   port_balance: round 1, 50 changes, 0 undone, port registers -45.4 to +26.6 ps from the mean, 0 over 45.5 ps
+   port_balance: round 3, 4 changes, 0 undone, port registers -38.2 to +26.4 ps from the mean, 0 over 45.5 ps
+   [ERROR EST-0104] inconsistent parasitics state
+
+The repair that follows refuses to start, because the connections that the
+step changed through the database are still marked for a parasitics
+update, which reading the estimate again does not clear (the same error
+with re-taps alone, in a plain session on the same database). The step
+must either make its changes through the resizer's own commands or run
+after the stage's repair, where no resizer command follows; the branch is
+not merged.
