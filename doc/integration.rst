@@ -9,15 +9,15 @@ Sliven-WCB is delivered to the chip as a hardened block, flat in ASAP7, with
 the views below. ``make views`` writes them from the final database into
 ``build/wcb/views``, and ``make views-check`` checks them against the
 specification, the RTL and the netlist. The figures in these notes come from
-the routed database of run route-1 and its sign-off, run signoff-3, except
-where a table names run route-3 (the clock insertion and the drop, from
-route-3's routed database and its sign-off, run signoff-5). Each table names
-its run in its caption, so that it can be updated from the final run. The block is not signed off, and its open items are listed in
-the project README.
+the final database of run route-4, a ``make signoff`` from a clean checkout
+of commit ba5c524, and from its sign-off, run signoff-6. Each table names its
+run in its caption, so that it can be updated from the final run. Run
+signoff-6 gives the verdict SIGNOFF FAIL, so the block is not signed off,
+and its open items are listed in the project README.
 
 The hand-off views are listed below.
 
-.. table:: Hand-off views (run route-1)
+.. table:: Hand-off views (run route-4)
 
    =======================  =================  ================================================
    View                     File               Content
@@ -47,7 +47,7 @@ spreads each group along its edge, using every second track. The pins are
 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7. The placement of
 each group is given below, measured on the abstract.
 
-.. table:: Pin groups by edge and layer (run route-1)
+.. table:: Pin groups by edge and layer (run route-4)
 
    ============================  ======  =====  =======  =============================
    Group                         Edge    Pins   Layers   Extent along the edge (um)
@@ -78,25 +78,25 @@ register behind a clock pin is inside the block, so the parent sees each
 clock as a sink with the insertion delay below, taken from the project's
 clock report (``make clock-report``) with the sign-off derates.
 
-.. table:: Clock insertion delay at the registers (run route-3, clock report)
+.. table:: Clock insertion delay at the registers (run route-4, clock report)
 
    ============  ======  ==========  ==========  ==========  ================
    Clock         Corner  Earliest    Mean        Latest      Registers
    ============  ======  ==========  ==========  ==========  ================
-   ``clk``       SS      369.3 ps    486.3 ps    539.3 ps    10,852
-   ``clk``       FF      221.9 ps    291.7 ps    340.3 ps    10,852
-   ``ring_clk``  SS      64.7 ps     78.6 ps     80.6 ps     65
-   ``ring_clk``  FF      37.7 ps     46.4 ps     48.3 ps     65
+   ``clk``       SS      383.4 ps    489.4 ps    547.8 ps    10,852
+   ``clk``       FF      229.1 ps    293.5 ps    340.2 ps    10,852
+   ``ring_clk``  SS      64.6 ps     78.5 ps     80.7 ps     65
+   ``ring_clk``  FF      37.7 ps     46.4 ps     48.4 ps     65
    ============  ======  ==========  ==========  ==========  ================
 
 The earliest figure is the early arrival, and the mean and latest are late
 arrivals. The port budgets of the block count from the mean arrival at the
-registers of the port paths, as sign-off measures it (456.5 ps at SS,
-339.8 ps at TT and 274.2 ps at FF on ``clk``, run signoff-5). The timing
+registers of the port paths, as sign-off measures it (459.4 ps at SS,
+342.0 ps at TT and 276.0 ps at FF on ``clk``, run signoff-6). The timing
 models state the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, without derates. The
-figures are those of the routed database of run route-3 before its ECO
-stage, which is not signed off.
+figures are those of the final database of run route-4, whose ECO stage
+made no repair.
 
 The parent must balance its own registers that talk to the block against
 this insertion delay, and must declare ``clk`` and ``ring_clk`` asynchronous
@@ -150,7 +150,7 @@ The timing models are written by OpenSTA from the final netlist and its
 parasitics, one corner in each session, with the functional constraints.
 The corners are listed below.
 
-.. table:: Timing model corners (run route-1)
+.. table:: Timing model corners (run route-4)
 
    ==================  ==========  ======================  ===========================
    File                Corner      Library                 Conditions
@@ -163,13 +163,13 @@ Each data port has a setup and hold arc to its clock pin, and each output a
 clock-to-output table by load. An output pin's model capacitance adds to
 the parent's load. ``VDD`` and ``VSS`` are supply pins of the models. A
 model carries no derate and no clock uncertainty, so the parent applies its
-own. The block's 5% on cells and nets (10% on the macros) adds about 5 to
-37 ps at the ports at SS and 3 to 21 ps at FF (run route-1).
+own. The block's 5% on cells and nets (10% on the macros) adds about 6 to
+37 ps at the ports at SS and 3 to 24 ps at FF (run route-4).
 
 The view check compares each model with the netlist and its parasitics at
 the same corner, without derates and uncertainty, at every single-bit port
-and both end bits of every bus. On run route-1, setup and hold agree
-within 2 ps. The models' clock-to-output is later than the netlist's at
+and both end bits of every bus. On run route-4, setup and hold agree
+within 0.1 ps. The models' clock-to-output is later than the netlist's at
 every output, by 10 to 15 ps at SS and 5 to 7 ps at FF, so the models are
 that much pessimistic for setup at the parent and optimistic for the
 parent's hold. The resets are timed by their maximum delay, and their model
@@ -181,30 +181,30 @@ there, as the sample of ports below shows. Each figure is the worse of the
 rising and falling data edge. The clock-to-output figures are at 5 fF of
 the parent's load plus the pin's own capacitance.
 
-.. table:: Model arcs of sample ports, from the clock pin (run route-1)
+.. table:: Model arcs of sample ports, from the clock pin (run route-4)
 
    ====================  ==========  ==========  ==========  ==========
    Port                  Setup, SS   Hold, SS    Setup, FF   Hold, FF
    ====================  ==========  ==========  ==========  ==========
-   ``rwd_data[0]``       -176.6 ps   257.6 ps    -128.9 ps   170.6 ps
-   ``birsp_valid``       -190.0 ps   229.1 ps    -130.9 ps   160.9 ps
-   ``snp_valid``         -48.7 ps    225.0 ps    -63.3 ps    154.3 ps
-   ``dram_lkp_valid``    -116.4 ps   283.0 ps    -98.4 ps    180.7 ps
+   ``rwd_data[0]``       -260.3 ps   312.4 ps    -171.9 ps   206.7 ps
+   ``birsp_valid``       -233.7 ps   273.5 ps    -162.0 ps   191.9 ps
+   ``snp_valid``         -211.7 ps   294.9 ps    -145.4 ps   194.4 ps
+   ``dram_lkp_valid``    -151.3 ps   312.5 ps    -123.8 ps   202.4 ps
    ====================  ==========  ==========  ==========  ==========
 
-.. table:: Model clock-to-output of sample ports (run route-1)
+.. table:: Model clock-to-output of sample ports (run route-4)
 
    ====================  ============  ==========  ==========
    Port                  Capacitance   SS          FF
    ====================  ============  ==========  ==========
-   ``birsp_ready``       0.7 fF        467.2 ps    277.7 ps
-   ``flit_valid``        0.6 fF        530.7 ps    308.5 ps
-   ``dram_valid``        7.7 fF        542.3 ps    313.6 ps
-   ``dram_lkp_done``     12.5 fF       510.3 ps    298.3 ps
+   ``birsp_ready``       0.6 fF        562.9 ps    332.0 ps
+   ``flit_valid``        0.4 fF        603.0 ps    349.3 ps
+   ``dram_valid``        0.2 fF        664.4 ps    380.6 ps
+   ``dram_lkp_done``     11.9 fF       611.7 ps    367.1 ps
    ====================  ============  ==========  ==========
 
-The models give ``clk`` a clock tree path of 244.3 to 444.0 ps at SS and
-151.2 to 296.3 ps at FF, without derates.
+The models give ``clk`` a clock tree path of 310.4 to 543.1 ps at SS and
+190.7 to 324.8 ps at FF, without derates.
 
 
 6. Test
@@ -215,7 +215,7 @@ The block has full scan with nine chains, stitched by location. Chains 0 to
 ``scan_en`` shifts and opens every clock gate. ``scan_mode`` bypasses the
 reset synchronizers and holds the macros off. The chains are listed below.
 
-.. table:: Scan chains (run route-1)
+.. table:: Scan chains (run route-4)
 
    =====================  ============  ======  ==========================  =========
    Chains                 Clock         Flops   Ports                       Inverts
@@ -230,7 +230,7 @@ reset synchronizers and holds the macros off. The chains are listed below.
 
 The scan flops have only an inverted output, so a chain of odd length
 inverts. Every chain shifts through all its flops on the routed netlist (run
-route-1, ``tests/scan/run_scan_shift.sh``).
+route-4, ``tests/scan/run_scan_shift.sh``).
 
 
 7. Register ring
@@ -275,7 +275,7 @@ centre on a VDD bump site. At this outline the bumps form an array of three
 by three, and the parent must place the block so that these sites fall on
 its bump grid. The sites are listed below in block coordinates.
 
-.. table:: Bump sites over the block (run route-1)
+.. table:: Bump sites over the block (run route-4)
 
    ======  =========================================================  =====
    Net     Bump centres (x, y in um)                                  Count
@@ -300,21 +300,21 @@ The parent supplies each rail at the bumps. The drop inside the block, from
 the bumps to the cell pins, is given below at the power of the workload run
 on the final netlist, at the typical corner (0.70 V).
 
-.. table:: Static drop inside the block (run signoff-5)
+.. table:: Static drop inside the block (run signoff-6)
 
    ======  =========================  =========================
    Rail    At the workload's power    At 1.25 times the power
    ======  =========================  =========================
-   VDD     7.91 mV (1.13%)            9.88 mV (1.41%)
-   VSS     8.73 mV (1.25%)            10.91 mV (1.56%)
+   VDD     7.92 mV (1.13%)            9.89 mV (1.41%)
+   VSS     8.79 mV (1.26%)            10.98 mV (1.57%)
    ======  =========================  =========================
 
-The power was 68.7 mW over the workload run's sustained window, from 1,215
+The power was 68.8 mW over the workload run's sustained window, from 1,215
 to 3,033 ns, of which the twelve macros count 24.9 mW at the limits' 2 mW
 each, so the power and both drops are estimates (``tests/ir/ir_report.py``
-on the output of run signoff-5, on route-3's routed database, which is not
-signed off). The specification's limit is 3% per rail at
-1.25 times the peak workload's power.
+on the output of run signoff-6, on route-4's final database). The
+specification's limit is 3% per rail at 1.25 times the peak workload's
+power.
 
 
 10. Keep-outs
@@ -333,7 +333,7 @@ threshold voltage implant layers over the die.
 
 The duties of the parent at each port group are listed below.
 
-.. table:: Parent duties (run route-1)
+.. table:: Parent duties (run route-4)
 
    ===============================  ===================================================
    Ports                            Duty

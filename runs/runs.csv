@@ -14,7 +14,7 @@ function-5,a24695a,function,,,,,,,drain order checked; mutants 30 of 30 and 20 o
 route-1,3c0c60a,final,-44.9,-2150,-16.7,0,0,12605,first routed database and GDS; 0 router violations after 5 passes
 signoff-1,4d880ea,signoff,-44.9,,-16.7,0,0,9795,SIGNOFF FAIL: slack electrical clocks ir structure
 eco-1,3c0c60a,eco (stopped),7.99,,6.0,,1032835,,repair estimate before routing; incremental detailed route stopped at 1.03 million violations
-eco-2,4f67f81,eco (failed),0.23,0,-16.7,,,,434 flavour swaps; 1287 nets lost their wires, most likely in the incremental global route; database not used
+eco-2,4f67f81,eco (failed),0.23,0,-16.7,,,,434 flavour swaps; 1287 nets lost their wires; most likely in the incremental global route; database not used
 partial-1,4f67f81,signoff (structure power ir),,,,,,,structure passes with the flit bits listed; ir 1.03% VDD 1.14% VSS at 57.1 mW
 signoff-3,4f67f81,signoff,-44.9,,-16.7,0,0,9795,SIGNOFF FAIL: slack electrical clocks; 25 passed
 eco-3,729b219,eco (failed),0.23,0,-16.7,,,,same swaps with the incremental global route left open; 1287 nets still without wires; database not used
@@ -24,7 +24,7 @@ correlation-1,1030bd9,correlation,,,,,,,layer RC fitted to the sign-off SS extra
 cts-5,3bbbd6c,cts (trials),,,,,,,gate copies per register group; buffers every 15 um; register skew 125 to 94 ps at SS (estimate); port registers -40.5 to +49.6 ps at SS
 grt-1,5a867ca,grt (trials),,,,0,,,clock nets on M6 and M7 instead of M4 to M7: DRAM head clock 522-652 ps to 512-565 ps at SS (global route estimate); port register groups span 89 ps instead of 160
 scan-1,5a867ca,cts (trials),-150.8,-112894,18.0,,,,scan chains restitched by clock leaf after the tree (placement of clean-1 with hold repair only): 9800 hold buffers against 13825 and 5702 on scan paths against 10699; hold FF +18.0 against -10.3 ps; setup SS before setup repair -150.8 against -150.2; scan wire 37691 against 44046 um; scan shift passes
-grt-2,6532883,grt,17.7,0,8.3,0,,,flow of 6532883 (clock on M6-M7, scan restitched by leaf) through global route on the route-2 placement: 76142 cells, 64.8% utilization, no slew violators
+grt-2,6532883,grt,17.7,0,8.3,0,,,flow of 6532883 (clock on M6-M7; scan restitched by leaf) through global route on the route-2 placement: 76142 cells; 64.8% utilization; no slew violators
 route-2,5a867ca,final,-75.0,-284,-10.1,0,0,10772,make signoff from a clean checkout; detailed route 0 violations after 6 passes (22692 in the first) in 96 min; setup and hold from the ECO stage's extraction
 eco-5,5a867ca,eco (stopped),7.0,0,5.0,,1898773,,repairs on held wires reached +7.0 setup and +5.0 hold; the router then routed every net's guides over the kept wires and was stopped at 1.9 million violations; no database written
 signoff-4,5a867ca,signoff,-95.9,,3.4,0,0,10772,SIGNOFF FAIL: slack (DRAM input and output paths); open: clocks (port skew 95.3 ps at SS; clock slew 79.6 ps at TT on 12 pins) and electrical (23 pins at SS); hold passes; 24 passed
@@ -36,3 +36,5 @@ grt-3,ba5c524,grt (trial),25.6,0,2.7,0,,,constraints read again before the globa
 grt-4,ba5c524,cts (trial),-129.6,,,,,,leaf and branch buffers moved to their loads: DRAM and RwD heads up to 164 ps after the mean on a global route of the tree alone (route-3: 42.3 ps); dropped
 grt-5,ba5c524,grt (trial),27.9,0,11.9,0,,,leaf buffers over 15 um moved (10 buffers): worst clock pin slew 131.5 to 68.0 ps at the global route; port registers as in route-3 (DRAM head +50.2 ps); far branch buffers moved too spread them again (dropped)
 grt-6,ba5c524,grt (trial),9.9,,10.1,,,,port-register leaves balanced on grt-5's global route: late leaves re-tapped and early ones given a delay buffer in measured rounds: 119 to 1 register over 45.5 ps (-38.2/+48.6 ps); not in the flow yet
+route-4,ba5c524,final,12.2,0,3.6,0,0,10316,make signoff from a clean checkout as one command: every stage; ECO stage with nothing to repair (setup +12.19 and hold +3.60 ps over 2 ps margins); views; sign-off and own checks; detailed route 0 violations after 111 min (21758 in the first pass)
+signoff-6,ba5c524,signoff,12.2,,3.6,0,0,10316,SIGNOFF FAIL: 26 passed; hold met (+3.6 ps at FF) and clock-pin slew met (52.0 ps at TT); port skew 51.0 ps at SS on 15 of 3050; pending rows for hold and slew left with nothing under them (removed in d6af803); own checks 6 passed and the clock report failed
