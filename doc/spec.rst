@@ -926,7 +926,7 @@ the measurement.
 
 The first estimate of peak power was 60 to 90 mW at the typical corner,
 including 24 mW of macros. The sign-off power check on the routed design of
-run route-2 (run signoff-4) takes the activity of the workload run on the
+run route-4 (run signoff-6) takes the activity of the workload run on the
 final netlist over its sustained window, from 1,215 to 3,033 ns, in which
 writes and flits run at full rate. It gives the figures below. The macros
 count the 2 mW each of the limits, since their Liberty views are used without
@@ -936,17 +936,17 @@ power tables, so the macro figure and the total are estimates.
 Group                       Power
 ==========================  ==========
 Sequential                  14.3 mW
-Clock network               12.9 mW
-Combinational               18.8 mW
+Clock network               12.7 mW
+Combinational               16.8 mW
 Macros (estimate)           24.9 mW
-Total                       70.8 mW
+Total                       68.8 mW
 ==========================  ==========
 
-Leakage, 0.2 mW at the typical corner, is included in the groups. The
-static drop at this power is 1.19% on VDD and 1.28% on VSS, which is
-1.49% and 1.60% at 1.25 times the power, against the limit of 3%. Averaged
-over the whole workload run, ramp-up and drain included, the same design
-family read 57.1 mW (run signoff-3), which understated the peak.
+Leakage is included in the groups. The static drop at this power is 1.13%
+on VDD and 1.26% on VSS, which is 1.41% and 1.57% at 1.25 times the power,
+against the limit of 3%. Averaged over the whole workload run, ramp-up and
+drain included, an earlier design of the same family read 57.1 mW (run
+signoff-3), which understated the peak.
 
 
 6. Budgets
@@ -976,6 +976,8 @@ Repair margin              Value       Covers
 Setup, SS                  30 ps       largest estimate error, 28.2 ps
 Hold, FF                   18 ps       largest estimate error, 17.5 ps
 Slew and capacitance       20%         extracted slew over the estimate
+ECO, setup and hold        2 ps        ECO extraction against sign-off, 0.04
+                                       and 0.44 ps (run route-3)
 =========================  ==========  =====================================
 
 6.2 Ports
