@@ -38,3 +38,4 @@ grt-5,ba5c524,grt (trial),27.9,0,11.9,0,,,leaf buffers over 15 um moved (10 buff
 grt-6,ba5c524,grt (trial),9.9,,10.1,,,,port-register leaves balanced on grt-5's global route: late leaves re-tapped and early ones given a delay buffer in measured rounds: 119 to 1 register over 45.5 ps (-38.2/+48.6 ps); not in the flow yet
 route-4,ba5c524,final,12.2,0,3.6,0,0,10316,make signoff from a clean checkout as one command: every stage; ECO stage with nothing to repair (setup +12.19 and hold +3.60 ps over 2 ps margins); views; sign-off and own checks; detailed route 0 violations after 111 min (21758 in the first pass)
 signoff-6,ba5c524,signoff,12.2,,3.6,0,0,10316,SIGNOFF FAIL: 26 passed; hold met (+3.6 ps at FF) and clock-pin slew met (52.0 ps at TT); port skew 51.0 ps at SS on 15 of 3050; pending rows for hold and slew left with nothing under them (removed in d6af803); own checks 6 passed and the clock report failed
+release-1,d6af803,signoff --release,12.2,,3.6,0,0,10316,SIGNOFF FAIL: 27 passed; fails only on the pending port skew (51.0 ps at SS on 15 of 3050) on route-4's database; views of release 1.0 with their sha256 in runs/release-1.rst

@@ -12,8 +12,8 @@ macros.
 
 ![Routed layout](doc/routed.png)
 
-The picture shows the routed design of run `route-3` (commit 3395534,
-before its ECO stage): the nine line-store macros in three columns east of
+The picture shows the routed design of run `route-4` (commit ba5c524,
+after its ECO stage): the nine line-store macros in three columns east of
 centre, the completion and snoop queue macros in the west band and the
 tracker payload macro in the north band, drawn with the M5 to M7 straps
 and signal wires.
@@ -21,73 +21,96 @@ and signal wires.
 ## Status
 
 The design is **not signed off**. The figures below come from run
-`route-3` (commit 3395534, recorded in `runs/`) and the sign-off of its
-routed database, run `signoff-5`. The flow is that of commit 6532883 with
-the clock nets on M6 and M7, over the macros, and the scan chains
-restitched by clock leaf after the tree. `make signoff` was started from a
-clean checkout and built every stage to the routed GDS, but it did not
-complete as one command: its ECO stage failed once and was changed (the
-extraction moved into a session of its own, commit 3395534), and the
-second attempt was stopped after 80 minutes in routing. The sign-off was
-then run by hand on the routed database before the ECO stage.
+`route-4`, one `make signoff` from a clean checkout of commit ba5c524 that
+built every stage to GDS, ran the ECO stage, the views, the sign-off (run
+`signoff-6`) and the project's own checks as one command, and from the
+release run on the same database (run `release-1`, commit d6af803, which
+changes only the pending list and records).
 
-That sign-off passes 24 checks. Setup is met in both modes at every corner
-(+2.0 ps at SS, against -95.9 ps in run `signoff-4`), and no pin is over
-the slew or capacitance limit (23 over before). It misses hold by 10.8 ps
-at FF on four `rwd_data` input paths, the port-register spread by 4.7 ps
-at SS (50.2 against 45.5 ps), and the clock-pin slew at TT on 12 combine
-entry registers (95.4 against 60 ps). Each miss stands in `signoff/pending`
-with its figure and cause. The ECO stage's repair had already taken the
-hold misses to +5.2 ps with 12 hold buffers, but its routing did not
-finish (run `route-3`).
+The sign-off fails on one figure: the port registers spread to 51.0 ps
+from their mean at SS, against 45.5 ps, on 15 of 3,050 registers (TT and
+FF pass). It stands in `signoff/pending` with its cause and the attempts
+made. Inside the command the sign-off also flagged the pending rows for
+hold and clock-pin slew, which nothing failed under any more, and those
+rows were removed (commit d6af803). With that list, the whole sign-off of
+the same database gives `SIGNOFF OPEN` (26 passed, `clocks` open; run
+with `--record`, which wrote `runs/signoff.csv` from it), and the release
+run fails on the port registers alone (27 passed). Setup, hold, slew,
+capacitance, clock-pin slew, power, IR drop, DRC, LVS and routing are
+met.
 
 The targets of the specification are listed below against the measured
 results.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-5 | met |
-| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-5 | met |
-| Completion latency without contention | at most 14 cycles | 8 | signoff-5 | met |
-| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-5 | met |
-| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-5 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-5 | met |
-| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-5 | met |
-| Starting utilization | 56% | 55.9% | route-3 | met |
-| Setup, routed, both modes, SS, TT and FF | no negative slack | +2.0 ps at SS | signoff-5 | met |
-| Hold, routed, both modes, SS, TT and FF | no negative slack | -10.8 ps at FF on 4 endpoints, -6.0 ps at TT and -1.8 ps at SS on 1, all `rwd_data` inputs | signoff-5 | open |
-| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 277.6 ps at SS against 320) | signoff-5 | met |
-| Clock-pin slew | at most 60 ps at TT | 95.4 ps on 12 pins | signoff-5 | open |
-| Port registers from their mean | at most 45.5 ps (5% of the period) | 50.2 ps at SS (62 of 3,050 over), 43.4 ps at TT, 39.5 ps at FF | signoff-5 | open |
-| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.25% at 68.7 mW | signoff-5 | met |
-| Crossings, equivalence, RTL match | clean | clean | signoff-5 | met |
-| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-5 | met |
-| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-3 | met |
+| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-6 | met |
+| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-6 | met |
+| Completion latency without contention | at most 14 cycles | 8 | signoff-6 | met |
+| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-6 | met |
+| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-6 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-6 | met |
+| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-6 | met |
+| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-4 | met |
+| Setup, routed, both modes, SS, TT and FF | no negative slack | +12.2 ps at SS | signoff-6 | met |
+| Hold, routed, both modes, SS, TT and FF | no negative slack | +3.6 ps at FF, +18.6 ps at SS | signoff-6 | met |
+| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 298.6 ps at SS against 320) | signoff-6 | met |
+| Clock-pin slew | at most 60 ps at TT | 52.0 ps | signoff-6 | met |
+| Port registers from their mean | at most 45.5 ps (5% of the period) | 51.0 ps at SS (15 of 3,050 over), 40.5 ps at TT, 34.2 ps at FF | signoff-6 | open |
+| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.26% at 68.77 mW | signoff-6 | met |
+| Crossings, equivalence, RTL match | clean | clean | signoff-6 | met |
+| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-6 | met |
+| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | signoff-6 | met |
 
 Power and drop are taken over the workload run's sustained window (1,215
 to 3,033 ns), which is the peak that the limits mean. The SRAM models carry
 no power of their own, so the macros' power is the limits' 2 mW each, and
 every power and IR figure here is an estimate.
 
-What is open, besides the table's misses:
+What is open, besides the table's miss:
 
-- `make signoff` has not yet run as one command from a clean checkout to
-  its end. The ECO stage now keeps every wire and gives the router only the
-  changed nets (34 in run `route-3`). The million router violations of
-  runs `eco-5` and `eco-6` came from the extraction in the ECO session,
-  which rewrites the wires; with the extraction in a session of its own the
-  first pass counted 490 at 30% instead of 1,125,265. But each of the
-  router's passes still sweeps the whole die (about 20 minutes at 8
-  threads), one scan enable pin without access point (DRT-1231) cost a
-  second round, and about 1,900 violations were left for later passes. The
-  stage was stopped after 80 minutes. It no longer repairs slew, which the
-  repair before routing now meets.
-- Detailed routing takes about 100 minutes (103 in run `route-3`).
-- The integration notes (`doc/integration.rst`) still give the figures of
-  runs `route-1` and `signoff-3`, each table naming its run.
-- No release was made. The views were built and read back from route-3's
-  routed database, which is not signed off, and not from one uninterrupted
-  `make signoff`; `signoff run --release` was not run on it.
+- The port registers at SS. A balancing step at global route, which
+  re-taps late clock leaves (and gate copies that drive registers
+  directly, such as the one of the worst register) onto earlier branches
+  of their own clock domain and gives early leaves a delay buffer, took the
+  port registers from 119 to 0 over the bound on route-4's global route
+  estimate (run `grt-6`). Built into the stage before its timing repair,
+  it stops that repair with `EST-0104` (inconsistent parasitics state),
+  so it sits on the branch `port-balance` and is not in the flow.
+- The project's own clock report holds the tree to tighter targets than
+  the sign-off, and misses two: the port registers at SS (48.4 ps on its
+  own register count, target 40) and the clock-pin slew at FF (49.3 ps,
+  target 45).
+- The ECO stage ran as a scripted stage but had nothing to repair on this
+  database (setup +12.2 ps and hold +3.6 ps over its 2 ps margins). Its
+  path for added or resized cells, with the router's passes over the whole
+  die, was last exercised on run `route-3`, where it did not finish.
+- Detailed routing takes about 110 minutes (111 in run `route-4`).
+
+## Release 1.0
+
+Release 1.0 is the set of hand-off views that run `route-4` built (commit
+ba5c524, one `make signoff` from a clean checkout), with the integration
+notes (`doc/integration.rst`) and the IR report from the same run. It is
+**not signed off**: its sign-off misses the port-register spread at SS, as
+the status above says. The release record is `runs/release-1.rst`.
+
+| View | File | SHA-256 |
+|---|---|---|
+| Layout | `wcb.gds` | `68ec6d50a131d209ae680448c3d01ca034a303f584992de2cea505855c62387a` |
+| Abstract | `wcb.lef` | `78f0c108f8df7d0e52bf20962faad2f561d5a87bba9658ef2115063779eb2694` |
+| Netlist | `wcb.v` | `9dace989380fa8c030039254fcc5e5508a151189026b11836745e8d298d9639a` |
+| Parasitics | `wcb.spef` | `84bab6ddcce2cdd5df809a1e873db9459658505859021c4e8457f53a6aa7cd94` |
+| Constraints, functional | `wcb_func.sdc` | `7e5c66b826ce2e5c4ba801ca2364e6920ce3c77f23e0b8377f72127d4f251205` |
+| Constraints, shift | `wcb_shift.sdc` | `577cb32e8926085e5e4f4fb57570509e3f2791ee6731f931c29f474abc709bfc` |
+| Timing model, SS | `wcb_slow.lib` | `82b9215c2b8e973fea6001572bc522eb29ab5a2235edbb784e95395aba030687` |
+| Timing model, FF | `wcb_fast.lib` | `d8f050666e6417e717ddd60b75dc9afc329b814bddd66a9cadfea6d937b4882e` |
+
+`signoff run signoff/wcb.toml --release` on route-4's database, with the
+pending list of commit d6af803 (run `release-1`), gives `SIGNOFF FAIL wcb
+(not signed off): 27 passed; failed: clocks`. It fails only on the port
+registers at SS, which is the one item of the pending list, since the
+release bars let no open item pass.
 
 ## RTL freeze
 
@@ -106,9 +129,9 @@ floorplan of the frozen RTL gave the outline below, for the limits.
 ## Hand-off views
 
 `make views` writes the views below into `build/wcb/views` from the final
-database, and `make views-check` reads them back. They were last built from
-the routed database of run `route-3` that run `signoff-5` judged. They are
-not signed off, and no view is committed.
+database, and `make views-check` reads them back. Release 1.0 is the set
+that run `route-4` built; its checksums are in the release section. The
+views are not signed off, and no view is committed.
 
 | View | File |
 |---|---|
@@ -140,7 +163,7 @@ The main make targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database and routes only the changed nets again; its routing had not finished after 80 minutes in run `route-3` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database and routes only the changed nets again, and keeps every wire when nothing but flavours changed; in run `route-4` it had nothing to repair |
 | `make views` | GDS, LEF abstract, netlist, SPEF, constraints per mode and a timing model per corner in `build/wcb/views` |
 | `make views-check` | the views read back against the outline, the pin plan, the netlist and the block's own port timing |
 | `make clock-report` | clock insertion, skew, port-register spread, clock slew and macro clock lead at SS, TT and FF, against the specification's tree targets |
@@ -151,32 +174,28 @@ The main make targets are listed below.
 | `make signoff` | every stage to GDS, the ECO stage, the views, the whole sign-off and the project's own checks |
 | `make ci` | what CI runs |
 
-`make signoff` was started from a clean checkout of commit f6d8920, with 8
-threads (run `route-3`). It took 5 minutes to the floorplan, 12 to place,
-13 for the clock tree and its repair, 21 for global routing, 103 for
-detailed routing and 6 for the final step. Its ECO stage failed, and a
-second `make signoff` at commit 3395534, which changes only the ECO
-stage's scripts, kept every earlier stage (inputs unchanged) and ran the
-ECO stage again; that one was stopped after 80 minutes in routing. The
-views, the sign-off (run `signoff-5`) and the project's own checks were
-then run by hand on the routed database, in a copy of the build.
+`make signoff` ran once from a clean checkout of commit ba5c524, with 8
+threads (run `route-4`), and took 4 minutes to the floorplan, 13 to place,
+14 for the clock tree and its repair, 18 for global routing, 111 for
+detailed routing, 6 for the final step, 14 for the ECO stage, 5 for the
+views, 25 for the sign-off and about 15 for the project's own checks.
 
 ## The project's own checks
 
 The checks that the sign-off command does not make are short scripts of the
-project's own, listed below with their result on the routed database of run
-`route-3`, run by hand after its sign-off (run `signoff-5`): 6 passed and
-the clock report failed. Each was seen to fail on a bad input, as the last column
-says.
+project's own, listed below with their result on the final database of run
+`route-4`, run by `make signoff` after its sign-off (run `signoff-6`): 6
+passed and the clock report failed. Each was seen to fail on a bad input,
+as the last column says.
 
 | Check | Script | Result | Seen to fail on |
 |---|---|---|---|
 | Floorplan and scan targets (utilization, outline, macros, keep-outs, pins, chains, layers) | `flow/check_floorplan.tcl` | passes | a pin moved to the wrong edge (`tests/cases/pin_wrong_edge`, in CI) |
-| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.3% of 71,263 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
+| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.1% of 70,760 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
 | No control output unknown after reset (Icarus, four-state) | `tests/xprop/run.sh` | passes | the same run with the reset never asserted (`+skip_reset`) |
 | Scan shift through every chain | `tests/scan/run_scan_shift.sh` | 9 of 9 chains on the routed netlist | a placed netlist with one chain cut, in a temporary copy |
-| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.41% VDD, 1.56% VSS at 1.25 times the sustained window's power (run signoff-5) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
-| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | fails at every corner: port registers up to 52.9 ps (SS), 46.0 ps (TT) and 42.0 ps (FF) from the mean against 40; clock-pin slew 98.7, 95.4 and 95.9 ps against 80, 55 and 45; the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
+| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.41% VDD, 1.57% VSS at 1.25 times the sustained window's power (run signoff-6) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
+| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | fails at SS and FF: port registers up to 48.4 ps (SS), 39.9 ps (TT) and 36.5 ps (FF) from the mean against 40; clock-pin slew 58.9, 52.0 and 49.3 ps against 80, 55 and 45; the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
 | Views read back: outline, pins by edge and layer, model ports and arcs against the netlist, constraints per mode | `tests/views/run.sh` (`make views-check`) | passes, 6 of 6 (abstract, GDS, models at SS and FF, constraints of both modes) | twelve bad views, such as a shrunk outline, a moved pin and a shifted arc (`tests/views/cases/run.sh`, in CI) |
 
 Two generators serve the sign-off configuration. `flow/bump_sources.tcl`
@@ -185,6 +204,13 @@ regenerated by `make sources`) and fails when a net has no M9 stripe under a
 pad. `flow/macro_liberty.py` writes the run-time copies of the register-file
 Liberty without the kit's placeholder power tables (`make macro-libs`), since
 the limits give each macro 2 mW, and fails on a file with no power groups.
+
+`flow/clock_groups.tcl` and `flow/clock_groups.py` are diagnostics outside
+the stages: they read any database from the tree stage on, print setup,
+hold and clock-pin slew, and list the clock arrival of the port register
+groups against the mean, as the run records `grt-3` to `grt-5` quote them.
+`flow/trial_port_retap.tcl` is the trial of run `grt-6` and is not part of
+the flow.
 
 The design is flat, so the flat timing of the sign-off command is the
 sign-off timing, and no separate hierarchy timing script is needed.
