@@ -178,7 +178,7 @@ The main make targets are listed below.
 threads (run `route-4`), and took 4 minutes to the floorplan, 13 to place,
 14 for the clock tree and its repair, 18 for global routing, 111 for
 detailed routing, 6 for the final step, 14 for the ECO stage, 5 for the
-views, 25 for the sign-off and about 15 for the project's own checks.
+views, about 30 for the sign-off and 10 for the project's own checks.
 
 ## The project's own checks
 
