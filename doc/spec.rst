@@ -713,7 +713,8 @@ and context registers of each entry). A register group whose load follows
 the decision stage's pop or a late port (the RwD and snoop heads with their
 address copies, and the DRAM output head) takes a load enable instead.
 
-The tree is built in three steps after placement.
+The tree is built in these steps after placement, and its port-register
+leaves are balanced at the global route.
 
 1. A clock gate whose registers lie apart is copied. Registers within 20 um
    of each other form a group, each further group gets a copy of the gate at
@@ -722,9 +723,21 @@ The tree is built in three steps after placement.
    tracker entry gets two gates.
 2. The tree builder buffers the tree with BUFx12 cells, at least every 15 um
    along its long segments, and builds a sub-tree below each gate.
-3. Each macro's clock pins are driven by a buffer of their own beside the
+3. A leaf buffer (one that drives registers and no tree buffer) more than
+   15 um from the median of its registers moves to that median. The router
+   gives the clock layers only to nets that drive buffers, so a leaf net
+   runs on M2 to M4, and a short leaf net keeps the clock pin slew down.
+4. Each macro's clock pins are driven by a buffer of their own beside the
    pins, which taps the tree net whose arrival puts the macro clock 120 ps
    ahead of the registers' mean at SS.
+5. At the global route, before the timing repair, the port registers'
+   leaves are balanced against the registers' mean arrival at SS. A leaf
+   whose port registers arrive more than 40 ps after the mean is moved onto
+   an earlier branch net of its own clock domain; a leaf whose port
+   registers arrive more than 40 ps before it gets a BUFx2 in front of its
+   input, where its latest port register then stays within 35 ps. The arrivals are read again after each of up to four rounds, and
+   a change whose leaf gained less than 3 ps, or passed the other bound, is
+   undone.
 
 Clock nets are routed on M6 and M7. The macros block M1 to M4, and on the
 lower layers the tree nets to the registers east of the line-store columns

@@ -31,10 +31,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # the repair saw +18 ps of hold on rwd_data[435], and the sign-off, which
 # chooses again, found -10.8 ps. The constraints are read again before the
 # timing repair, with the global route's parasitics, so that the repair
-# times the ports as the sign-off does.
+# times the ports as the sign-off does. The port registers' clock leaves
+# are balanced against that mean first (flow/port_balance.tcl), and the
+# constraints are read once more after it.
+set ::flow_dir [file dirname [file normalize [info script]]]
 rename repair_timing_helper orfs_repair_timing_helper
 proc repair_timing_helper {args} {
     set ::clock_tree_built 1
+    source $::env(CONSTRAINTS_SDC)
+    estimate_parasitics -global_routing
+    source [file join $::flow_dir port_balance.tcl]
     source $::env(CONSTRAINTS_SDC)
     estimate_parasitics -global_routing
     puts "grt_pre: constraints read again before the timing repair"
