@@ -39,3 +39,5 @@ grt-6,ba5c524,grt (trial),9.9,,10.1,,,,port-register leaves balanced on grt-5's 
 route-4,ba5c524,final,12.2,0,3.6,0,0,10316,make signoff from a clean checkout as one command: every stage; ECO stage with nothing to repair (setup +12.19 and hold +3.60 ps over 2 ps margins); views; sign-off and own checks; detailed route 0 violations after 111 min (21758 in the first pass)
 signoff-6,ba5c524,signoff,12.2,,3.6,0,0,10316,SIGNOFF FAIL: 26 passed; hold met (+3.6 ps at FF) and clock-pin slew met (52.0 ps at TT); port skew 51.0 ps at SS on 15 of 3050; pending rows for hold and slew left with nothing under them (removed in d6af803); own checks 6 passed and the clock report failed
 release-1,d6af803,signoff --release,12.2,,3.6,0,0,10316,SIGNOFF FAIL: 27 passed; fails only on the pending port skew (51.0 ps at SS on 15 of 3050) on route-4's database; views of release 1.0 with their sha256 in runs/release-1.rst
+grt-7,a6af40b,grt,27.9,,12.3,0,,,port-register balancing inside the global route stage before its repair on route-4's tree: EST-0104 cleared by a placement estimate; port registers -47.5/+50.2 to -38.2/+26.4 ps at SS (119 to 0 over 45.5); setup and hold as route-4 at the global route; stage 30 min (18)
+grt-8,a6af40b,grt (trial),9.8,,2.0,0,,,far registers moved off their leaf after the tree (7 moved and 8 buffers added): worst clock pin slew 68.0 to 65.5 ps at the global route estimate; setup and hold at FF 18 and 10 ps worse; not taken into the flow; a sink cluster diameter of 25 um turned off clustering by load and was stopped
