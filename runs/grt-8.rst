@@ -59,6 +59,30 @@ builder's clustering by buffer load: the register tree got 174 clusters of
 up to 30 registers, against 480 chosen automatically. It was stopped
 during the tree stage, with no figures.
 
-The FF clock pin slew target stays missed on route-4. A fix must shorten
-the combine entries' leaf nets themselves, for instance by smaller
-clusters below the entry gates.
+Route-4's FF miss, read again
+-----------------------------
+
+Route-4's final database with its extraction, FF libraries, 4 threads,
+every register clock pin's slew read (a probe, not committed). Only three
+pins exceed 45 ps, all on one leaf net; the next worst pin in the design
+is at 24.3 ps:
+
+.. code-block:: text
+
+   clknet_2_1_0_u_combine/g_entry[20].entry_clk, BUFx12 at (82.2, 117.7), input slew 13.8 ps, output 16.5 ps
+   tag_q[11]  (82.4, 119.1)   17.4 ps      tag_q[21]  (96.7,  97.5)   49.3 ps
+   tag_q[40]  (82.3, 111.2)   17.3 ps      tag_q[23]  (96.5, 117.7)   45.7 ps
+   tag_q[34]  (82.5, 121.2)   20.8 ps      tag_q[44]  (100.9, 117.2)  46.1 ps
+   tag_q[31]  (82.5, 126.6)   24.3 ps
+   parent net's driver clkbuf_0 of the same gate at (96.5, 117.5)
+
+The leaf holds two clusters 14 to 19 um apart. Its buffer stands at the
+west cluster (the median of its seven registers), and the three east
+registers sit beside the parent's buffer, on a signal-layer wire. The
+other 108 registers that stand more than 12 um from their leaf buffer
+are below 25 ps, so distance alone does not select the fault. The next
+step is a rule on a leaf's clusters, not on one register's distance: a
+leaf whose registers form two groups more than 12 um apart gets a second
+buffer for the group away from its own. It is to be judged at the
+global route against grt-7 on the same tree, without rebuilding the tree,
+so that the tree stage's repair does not change.
