@@ -82,7 +82,7 @@ CTS_RUN    := $(ORFS) do-cts
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(CTS_RUN),$(RESULTS)/4_cts.odb)
 
-ROUTE_INPUTS := $(STAMPS)/cts $(SETTINGS) flow/grt_pre.tcl flow/port_balance.tcl flow/port_registers.tcl
+ROUTE_INPUTS := $(STAMPS)/cts $(SETTINGS) flow/grt_pre.tcl flow/leaf_slew.tcl flow/port_balance.tcl flow/port_registers.tcl
 ROUTE_RUN    := $(ORFS) do-route
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_RUN),$(RESULTS)/5_route.odb)

@@ -713,8 +713,8 @@ and context registers of each entry). A register group whose load follows
 the decision stage's pop or a late port (the RwD and snoop heads with their
 address copies, and the DRAM output head) takes a load enable instead.
 
-The tree is built in these steps after placement, and its port-register
-leaves are balanced at the global route.
+The tree is built in these steps after placement; the last two are made at
+the global route, before its timing repair.
 
 1. A clock gate whose registers lie apart is copied. Registers within 20 um
    of each other form a group, each further group gets a copy of the gate at
@@ -730,7 +730,13 @@ leaves are balanced at the global route.
 4. Each macro's clock pins are driven by a buffer of their own beside the
    pins, which taps the tree net whose arrival puts the macro clock 120 ps
    ahead of the registers' mean at SS.
-5. At the global route, before the timing repair, the port registers'
+5. At the global route, a leaf whose worst register clock pin slew at FF
+   exceeds 35 ps on the global route estimate has its buffer moved, with
+   the tree builder's dummy loads, to the centre of its registers' bounding
+   box; a move that did not lower that slew is undone. A leaf of two
+   register groups keeps its buffer at the larger group after step 3, and
+   the other group then hangs at the end of a long signal wire.
+6. At the global route, before the timing repair, the port registers'
    leaves are balanced against the registers' mean arrival at SS. A leaf
    whose port registers arrive more than 40 ps after the mean is moved onto
    an earlier branch net of its own clock domain; a leaf whose port

@@ -31,15 +31,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # the repair saw +18 ps of hold on rwd_data[435], and the sign-off, which
 # chooses again, found -10.8 ps. The constraints are read again before the
 # timing repair, with the global route's parasitics, so that the repair
-# times the ports as the sign-off does. The port registers' clock leaves
-# are balanced against that mean first (flow/port_balance.tcl), and the
-# constraints are read once more after it.
+# times the ports as the sign-off does. Leaves with a slow clock pin are
+# centred on their registers first (flow/leaf_slew.tcl), the port
+# registers' clock leaves are then balanced against that mean
+# (flow/port_balance.tcl), and the constraints are read once more after it.
 set ::flow_dir [file dirname [file normalize [info script]]]
 rename repair_timing_helper orfs_repair_timing_helper
 proc repair_timing_helper {args} {
     set ::clock_tree_built 1
     source $::env(CONSTRAINTS_SDC)
     estimate_parasitics -global_routing
+    source [file join $::flow_dir leaf_slew.tcl]
     source [file join $::flow_dir port_balance.tcl]
     source $::env(CONSTRAINTS_SDC)
     estimate_parasitics -global_routing

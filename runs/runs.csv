@@ -42,3 +42,4 @@ release-1,d6af803,signoff --release,12.2,,3.6,0,0,10316,SIGNOFF FAIL: 27 passed;
 grt-7,a6af40b,grt,27.9,,12.3,0,,,port-register balancing inside the global route stage before its repair on route-4's tree: EST-0104 cleared by a placement estimate; port registers -47.5/+50.2 to -38.2/+26.4 ps at SS (119 to 0 over 45.5); setup and hold as route-4 at the global route; stage 30 min (18)
 grt-8,a6af40b,grt (trial),9.8,,2.0,0,,,far registers moved off their leaf after the tree (7 moved and 8 buffers added): worst clock pin slew 68.0 to 65.5 ps at the global route estimate; setup and hold at FF 18 and 10 ps worse; not taken into the flow; a sink cluster diameter of 25 um turned off clustering by load and was stopped
 grt-9,f5c0109,grt (trial),-6.0,,10.7,0,,,leaves with register groups over 12 um apart split on route-4's tree (54 BUFx12 copies for 80 registers): register clock pin slew under 53.0 ps at the global route estimate (68.0) but setup -6.0 ps after the stage's repair (+27.9) and 649 hold buffers (306); not taken into the flow
+grt-10,02ca5dc,grt,23.8,,13.3,0,,,slow leaves centred on their registers before the port balancing on route-5's tree: one leaf (combine entry 20) moved 15.3 um; its worst FF clock pin slew 68.0 to 31.1 ps at the global route estimate; port registers and hold as route-5; setup SS +23.8 (+27.95); taken into the flow
