@@ -945,7 +945,7 @@ the measurement.
 
 The first estimate of peak power was 60 to 90 mW at the typical corner,
 including 24 mW of macros. The sign-off power check on the routed design of
-run route-4 (run signoff-6) takes the activity of the workload run on the
+run route-5 (run signoff-7) takes the activity of the workload run on the
 final netlist over its sustained window, from 1,215 to 3,033 ns, in which
 writes and flits run at full rate. It gives the figures below. The macros
 count the 2 mW each of the limits, since their Liberty views are used without
@@ -955,7 +955,7 @@ power tables, so the macro figure and the total are estimates.
 Group                       Power
 ==========================  ==========
 Sequential                  14.3 mW
-Clock network               12.7 mW
+Clock network               12.8 mW
 Combinational               16.8 mW
 Macros (estimate)           24.9 mW
 Total                       68.8 mW

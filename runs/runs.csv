@@ -43,3 +43,6 @@ grt-7,a6af40b,grt,27.9,,12.3,0,,,port-register balancing inside the global route
 grt-8,a6af40b,grt (trial),9.8,,2.0,0,,,far registers moved off their leaf after the tree (7 moved and 8 buffers added): worst clock pin slew 68.0 to 65.5 ps at the global route estimate; setup and hold at FF 18 and 10 ps worse; not taken into the flow; a sink cluster diameter of 25 um turned off clustering by load and was stopped
 grt-9,f5c0109,grt (trial),-6.0,,10.7,0,,,leaves with register groups over 12 um apart split on route-4's tree (54 BUFx12 copies for 80 registers): register clock pin slew under 53.0 ps at the global route estimate (68.0) but setup -6.0 ps after the stage's repair (+27.9) and 649 hold buffers (306); not taken into the flow
 grt-10,02ca5dc,grt,23.8,,13.3,0,,,slow leaves centred on their registers before the port balancing on route-5's tree: one leaf (combine entry 20) moved 15.3 um; its worst FF clock pin slew 68.0 to 31.1 ps at the global route estimate; port registers and hold as route-5; setup SS +23.8 (+27.95); taken into the flow
+route-5,02ca5dc,routed,17.5,0,2.0,0,0,10313,make signoff from a clean checkout with the port balancing in the global route stage: every stage and the ECO stage (no repair needed); detailed routing 173 min (14623 violations after the first pass); 608788 um
+signoff-7,02ca5dc,signoff,17.5,,2.0,0,0,10313,SIGNOFF PASS: 28 passed with an empty pending list; port registers 38.8 ps at SS (0 of 3050 over 45.5); clock-pin slew 52.9 ps at TT; IR 1.26%; own checks: clock report misses the FF clock-pin slew (50.1 ps against 45) on combine entry 20's leaf
+release-2,02ca5dc,signoff --release,17.5,,2.0,0,0,10313,SIGNOFF PASS: 28 passed on route-5's database; views of release 1.1 with their sha256 in runs/release-2.rst
