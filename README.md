@@ -12,105 +12,105 @@ macros.
 
 ![Routed layout](doc/routed.png)
 
-The picture shows the routed design of run `route-4` (commit ba5c524,
-after its ECO stage): the nine line-store macros in three columns east of
-centre, the completion and snoop queue macros in the west band and the
-tracker payload macro in the north band, drawn with the M5 to M7 straps
-and signal wires.
+The picture shows the routed design of run `route-5` (commit 02ca5dc,
+after its ECO stage, which changed nothing): the nine line-store macros in
+three columns east of centre, the completion and snoop queue macros in the
+west band and the tracker payload macro in the north band, drawn with the
+M5 to M7 straps and signal wires.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run
-`route-4`, one `make signoff` from a clean checkout of commit ba5c524 that
-built every stage to GDS, ran the ECO stage, the views, the sign-off (run
-`signoff-6`) and the project's own checks as one command, and from the
-release run on the same database (run `release-1`, commit d6af803, which
-changes only the pending list and records).
+The figures below come from run `route-5`, one `make signoff` from a clean
+checkout of commit 02ca5dc that built every stage to GDS, ran the ECO
+stage, the views, the sign-off (run `signoff-7`) and the project's own
+checks as one command, and from the release run on the same database (run
+`release-2`). Later commits change only records and documents, except
+commit 4238ba8, which adds a step to the global route stage (below) that
+no routed run has used yet.
 
-The sign-off fails on one figure: the port registers spread to 51.0 ps
-from their mean at SS, against 45.5 ps, on 15 of 3,050 registers (TT and
-FF pass). It stands in `signoff/pending` with its cause and the attempts
-made. Inside the command the sign-off also flagged the pending rows for
-hold and clock-pin slew, which nothing failed under any more, and those
-rows were removed (commit d6af803). With that list, the whole sign-off of
-the same database gives `SIGNOFF OPEN` (26 passed, `clocks` open; run
-with `--record`, which wrote `runs/signoff.csv` from it), and the release
-run fails on the port registers alone (27 passed). Setup, hold, slew,
-capacitance, clock-pin slew, power, IR drop, DRC, LVS and routing are
-met.
-
-The targets of the specification are listed below against the measured
-results.
+The sign-off command gives **SIGNOFF PASS** on this database (28 passed,
+the rest not applicable), both in the run inside `make signoff` and in the
+release run, with an empty pending list. Every target below is met. The
+project's own clock report, which holds the tree to tighter targets than
+the sign-off, misses one of them (the clock-pin slew at FF, below), so the
+own checks do not all pass and the block is not yet signed off in full.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-6 | met |
-| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-6 | met |
-| Completion latency without contention | at most 14 cycles | 8 | signoff-6 | met |
-| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-6 | met |
-| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-6 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-6 | met |
-| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-6 | met |
-| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-4 | met |
-| Setup, routed, both modes, SS, TT and FF | no negative slack | +12.2 ps at SS | signoff-6 | met |
-| Hold, routed, both modes, SS, TT and FF | no negative slack | +3.6 ps at FF, +18.6 ps at SS | signoff-6 | met |
-| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 298.6 ps at SS against 320) | signoff-6 | met |
-| Clock-pin slew | at most 60 ps at TT | 52.0 ps | signoff-6 | met |
-| Port registers from their mean | at most 45.5 ps (5% of the period) | 51.0 ps at SS (15 of 3,050 over), 40.5 ps at TT, 34.2 ps at FF | signoff-6 | open |
-| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.26% at 68.77 mW | signoff-6 | met |
-| Crossings, equivalence, RTL match | clean | clean | signoff-6 | met |
-| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-6 | met |
-| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | signoff-6 | met |
+| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-7 | met |
+| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-7 | met |
+| Completion latency without contention | at most 14 cycles | 8 | signoff-7 | met |
+| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-7 | met |
+| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-7 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-7 | met |
+| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-7 | met |
+| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-5 | met |
+| Setup, routed, both modes, SS, TT and FF | no negative slack | +17.5 ps at SS (TT +124.2, FF +168.3) | signoff-7 | met |
+| Hold, routed, both modes, SS, TT and FF | no negative slack | +2.0 ps at FF, +19.9 ps at SS, +19.3 ps at TT | signoff-7 | met |
+| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 299.8 ps at SS against 320) | signoff-7 | met |
+| Clock-pin slew | at most 60 ps at TT | 52.9 ps | signoff-7 | met |
+| Port registers from their mean | at most 45.5 ps (5% of the period) | 38.8 ps at SS (0 of 3,050 over), 31.3 ps at TT, 26.5 ps at FF | signoff-7 | met |
+| Clock tree targets of the specification (own clock report) | port registers within 40 ps; clock-pin slew 80, 55 and 45 ps at SS, TT and FF | port registers within 38.6 ps; clock-pin slew 59.8, 52.9 and 50.1 ps | signoff-7 | open (FF slew) |
+| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.26% at 68.80 mW | signoff-7 | met |
+| Crossings, equivalence, RTL match | clean | clean | signoff-7 | met |
+| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-7 | met |
+| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | signoff-7 | met |
 
 Power and drop are taken over the workload run's sustained window (1,215
 to 3,033 ns), which is the peak that the limits mean. The SRAM models carry
 no power of their own, so the macros' power is the limits' 2 mW each, and
 every power and IR figure here is an estimate.
 
-What is open, besides the table's miss:
+What is open:
 
-- The port registers at SS. A balancing step at global route, which
-  re-taps late clock leaves (and gate copies that drive registers
-  directly, such as the one of the worst register) onto earlier branches
-  of their own clock domain and gives early leaves a delay buffer, took the
-  port registers from 119 to 0 over the bound on route-4's global route
-  estimate (run `grt-6`). Built into the stage before its timing repair,
-  it stops that repair with `EST-0104` (inconsistent parasitics state),
-  so it sits on the branch `port-balance` and is not in the flow.
-- The project's own clock report holds the tree to tighter targets than
-  the sign-off, and misses two: the port registers at SS (48.4 ps on its
-  own register count, target 40) and the clock-pin slew at FF (49.3 ps,
-  target 45).
+- The clock-pin slew at FF in the project's own clock report: 50.1 ps
+  against its target of 45 ps, on tag registers of combine entry 20
+  (worst `tag_q[21]`), whose leaf holds two register groups 14 to 19 um apart (runs grt-8 and
+  grt-10). The sign-off's limit (60 ps at TT, 52.9 ps) is met. Commit
+  4238ba8 adds a step to the global route stage that centres such a
+  leaf's buffer on its registers; on this run's tree it took that leaf
+  from 68.0 to 31.1 ps at FF on the global route estimate, with the port
+  registers and hold unchanged (run grt-10). No routed run has used it
+  yet, so it is open until the next `make signoff` from a clean checkout.
+- Hold at FF is met by 2.0 ps only, on a scan-in pin of the RwD skid
+  (`skid_word_q[547]/SI`), which is the ECO stage's own margin. A change
+  of the tree, such as the step of commit 4238ba8, can move it either
+  way, and the ECO stage is then the repair.
 - The ECO stage ran as a scripted stage but had nothing to repair on this
-  database (setup +12.2 ps and hold +3.6 ps over its 2 ps margins). Its
-  path for added or resized cells, with the router's passes over the whole
-  die, was last exercised on run `route-3`, where it did not finish.
-- Detailed routing takes about 110 minutes (111 in run `route-4`).
+  database (setup +17.5 ps and hold +2.0 ps at its own extraction, over
+  its 2 ps margins). Its path for added or resized cells, with the
+  router's passes over the whole die, was last exercised on run `route-3`,
+  where it did not finish.
+- Detailed routing took 173 minutes in run `route-5` (111 in `route-4`);
+  its first two repair passes took 52 and 37 minutes, the first of them
+  beside a CI run on the same machine. The rest of the rise was not looked
+  into.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the set of hand-off views that run `route-4` built (commit
-ba5c524, one `make signoff` from a clean checkout), with the integration
-notes (`doc/integration.rst`) and the IR report from the same run. It is
-**not signed off**: its sign-off misses the port-register spread at SS, as
-the status above says. The release record is `runs/release-1.rst`.
+Release 1.1 is the set of hand-off views that run `route-5` built (commit
+02ca5dc, one `make signoff` from a clean checkout), with the integration
+notes (`doc/integration.rst`) and the IR report from the same run. It
+replaces release 1.0 (run `route-4`, which missed the port-register spread
+at SS). The sign-off command passes on it, and the project's own clock
+report misses the clock-pin slew at FF, as the status above says. The
+release record is `runs/release-2.rst`.
 
 | View | File | SHA-256 |
 |---|---|---|
-| Layout | `wcb.gds` | `68ec6d50a131d209ae680448c3d01ca034a303f584992de2cea505855c62387a` |
+| Layout | `wcb.gds` | `cd5d673df7ee1fa9ce4c402492e2797b2a4db7d8c895c27c7871baaec693c09b` |
 | Abstract | `wcb.lef` | `78f0c108f8df7d0e52bf20962faad2f561d5a87bba9658ef2115063779eb2694` |
-| Netlist | `wcb.v` | `9dace989380fa8c030039254fcc5e5508a151189026b11836745e8d298d9639a` |
-| Parasitics | `wcb.spef` | `84bab6ddcce2cdd5df809a1e873db9459658505859021c4e8457f53a6aa7cd94` |
-| Constraints, functional | `wcb_func.sdc` | `7e5c66b826ce2e5c4ba801ca2364e6920ce3c77f23e0b8377f72127d4f251205` |
-| Constraints, shift | `wcb_shift.sdc` | `577cb32e8926085e5e4f4fb57570509e3f2791ee6731f931c29f474abc709bfc` |
-| Timing model, SS | `wcb_slow.lib` | `82b9215c2b8e973fea6001572bc522eb29ab5a2235edbb784e95395aba030687` |
-| Timing model, FF | `wcb_fast.lib` | `d8f050666e6417e717ddd60b75dc9afc329b814bddd66a9cadfea6d937b4882e` |
+| Netlist | `wcb.v` | `c9b8b9a802e9982259afeedc5aa79ead1011f90ca145cb180c0950e9f918e439` |
+| Parasitics | `wcb.spef` | `b85729d7b4e279a4fcce16262a819c0a9130b468e48efa94714faee6156ab89a` |
+| Constraints, functional | `wcb_func.sdc` | `265cbfeddc9fd285599ec830df43c7e493c6c7f871ff2f0f3638181ae8fa287d` |
+| Constraints, shift | `wcb_shift.sdc` | `84ccb7ae5ac388f1de1bc2c5743ec3bff21342f66b1024661aca7adb0d9633b9` |
+| Timing model, SS | `wcb_slow.lib` | `11c41f5590fbb8199682c46f0a7d7102f7de0f32cf4a2dbf0eaa5163ca8b7436` |
+| Timing model, FF | `wcb_fast.lib` | `4263efac63e3a8dd61cfbdf194c400f7b5a3adc43cf4fa95dc57d823c32fc563` |
 
-`signoff run signoff/wcb.toml --release` on route-4's database, with the
-pending list of commit d6af803 (run `release-1`), gives `SIGNOFF FAIL wcb
-(not signed off): 27 passed; failed: clocks`. It fails only on the port
-registers at SS, which is the one item of the pending list, since the
-release bars let no open item pass.
+`signoff run signoff/wcb.toml --release` on route-5's database, with the
+empty pending list of commit 02ca5dc (run `release-2`), gives `SIGNOFF PASS
+wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults`.
 
 ## RTL freeze
 
@@ -129,9 +129,9 @@ floorplan of the frozen RTL gave the outline below, for the limits.
 ## Hand-off views
 
 `make views` writes the views below into `build/wcb/views` from the final
-database, and `make views-check` reads them back. Release 1.0 is the set
-that run `route-4` built; its checksums are in the release section. The
-views are not signed off, and no view is committed.
+database, and `make views-check` reads them back. Release 1.1 is the set
+that run `route-5` built; its checksums are in the release section. No
+view is committed.
 
 | View | File |
 |---|---|
@@ -163,7 +163,7 @@ The main make targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database and routes only the changed nets again, and keeps every wire when nothing but flavours changed; in run `route-4` it had nothing to repair |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database and routes only the changed nets again, and keeps every wire when nothing but flavours changed; in run `route-5` it had nothing to repair |
 | `make views` | GDS, LEF abstract, netlist, SPEF, constraints per mode and a timing model per corner in `build/wcb/views` |
 | `make views-check` | the views read back against the outline, the pin plan, the netlist and the block's own port timing |
 | `make clock-report` | clock insertion, skew, port-register spread, clock slew and macro clock lead at SS, TT and FF, against the specification's tree targets |
@@ -174,28 +174,29 @@ The main make targets are listed below.
 | `make signoff` | every stage to GDS, the ECO stage, the views, the whole sign-off and the project's own checks |
 | `make ci` | what CI runs |
 
-`make signoff` ran once from a clean checkout of commit ba5c524, with 8
-threads (run `route-4`), and took 4 minutes to the floorplan, 13 to place,
-14 for the clock tree and its repair, 18 for global routing, 111 for
-detailed routing, 6 for the final step, 14 for the ECO stage, 5 for the
-views, about 30 for the sign-off and 10 for the project's own checks.
+`make signoff` ran once from a clean checkout of commit 02ca5dc, with 8
+threads (run `route-5`), and took 4 minutes to the floorplan, 17 to place,
+18 for the clock tree and its repair, 28 for global routing, 173 for
+detailed routing, 8 for the final step, 16 for the ECO stage, 6 for the
+views, 51 for the sign-off and 16 for the project's own checks, 5 hours
+and 38 minutes in all. The release run went beside the sign-off.
 
 ## The project's own checks
 
 The checks that the sign-off command does not make are short scripts of the
 project's own, listed below with their result on the final database of run
-`route-4`, run by `make signoff` after its sign-off (run `signoff-6`): 6
-passed and the clock report failed. Each was seen to fail on a bad input,
-as the last column says.
+`route-5`, run by `make signoff` after its sign-off (run `signoff-7`): 6
+passed and the clock report failed.
+Each was seen to fail on a bad input, as the last column says.
 
 | Check | Script | Result | Seen to fail on |
 |---|---|---|---|
 | Floorplan and scan targets (utilization, outline, macros, keep-outs, pins, chains, layers) | `flow/check_floorplan.tcl` | passes | a pin moved to the wrong edge (`tests/cases/pin_wrong_edge`, in CI) |
-| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.1% of 70,760 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
+| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.1% of 70,713 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
 | No control output unknown after reset (Icarus, four-state) | `tests/xprop/run.sh` | passes | the same run with the reset never asserted (`+skip_reset`) |
 | Scan shift through every chain | `tests/scan/run_scan_shift.sh` | 9 of 9 chains on the routed netlist | a placed netlist with one chain cut, in a temporary copy |
-| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.41% VDD, 1.57% VSS at 1.25 times the sustained window's power (run signoff-6) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
-| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | fails at SS and FF: port registers up to 48.4 ps (SS), 39.9 ps (TT) and 36.5 ps (FF) from the mean against 40; clock-pin slew 58.9, 52.0 and 49.3 ps against 80, 55 and 45; the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
+| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.41% VDD, 1.57% VSS at 1.25 times the sustained window's power (68.80 mW, run signoff-7) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
+| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | fails at FF: clock-pin slew 59.8, 52.9 and 50.1 ps against 80, 55 and 45; the port registers lie within -38.6 to +27.7 ps (SS), -30.9 to +24.8 ps (TT) and -26.1 to +26.1 ps (FF) of the mean against 40, and the macro clock lead (65.3 to 120.4 ps at SS, 35.2 to 74.3 ps at FF) is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
 | Views read back: outline, pins by edge and layer, model ports and arcs against the netlist, constraints per mode | `tests/views/run.sh` (`make views-check`) | passes, 6 of 6 (abstract, GDS, models at SS and FF, constraints of both modes) | twelve bad views, such as a shrunk outline, a moved pin and a shifted arc (`tests/views/cases/run.sh`, in CI) |
 
 Two generators serve the sign-off configuration. `flow/bump_sources.tcl`
