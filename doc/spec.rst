@@ -999,6 +999,11 @@ ECO, setup and hold        2 ps        ECO extraction against sign-off, 0.04
                                        and 0.44 ps (run route-3)
 =========================  ==========  =====================================
 
+On the routed database, hold is repaired first by giving cells on a short
+path a slower flavour of the same footprint, which keeps every wire.
+Buffers, which need a detailed route of the changed nets, are added only
+for what the swaps leave (run eco-7).
+
 6.2 Ports
 ---------
 

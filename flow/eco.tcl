@@ -209,7 +209,122 @@ timing swapped
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup -verbose
 timing sizing
 
-repair_timing -hold -hold_margin $hold_margin -verbose
+# ----------------------------------------------------------------------------
+# Hold repair by threshold voltage
+# ----------------------------------------------------------------------------
+
+# A slower flavour of a cell on a short path keeps every wire, whereas one
+# hold buffer needs a placement and a detailed route that sweeps the whole
+# die (run route-3). A swap stands only if its endpoint gains and setup,
+# hold elsewhere and slew stay within their margins.
+set flavour_order {SL L R}
+
+proc slower_flavours {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem vt]} {
+        return {}
+    }
+    set slower {}
+    foreach other [lrange $::flavour_order [expr {[lsearch $::flavour_order $vt] + 1}] end] {
+        set candidate [[ord::get_db] findMaster $stem$other]
+        if {$candidate eq "NULL" || ![same_footprint $master $candidate]} {
+            continue
+        }
+        set allowed 1
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $stem$other]} {
+                set allowed 0
+            }
+        }
+        if {$allowed} {
+            lappend slower $candidate
+        }
+    }
+    return $slower
+}
+
+proc hold_slack {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    expr {$path eq "" ? 1.0 : [$path slack]}
+}
+
+proc path_drivers {path_end} {
+    set drivers {}
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[lsearch -exact $drivers $inst] < 0 && ![[$inst getMaster] isBlock]} {
+            lappend drivers $inst
+        }
+    }
+    return $drivers
+}
+
+set slow_scene [sta::find_scene slow]
+set fast_scene [sta::find_scene fast]
+set margin_sta [expr {$hold_margin * 1e-12}]
+set setup_floor [expr {min($setup_margin * 1e-12, [sta::worst_slack_scene $slow_scene max])}]
+set slew_ceiling [sta::max_slew_violation_count]
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set path_ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+                       -endpoint_path_count 1 -slack_max $hold_margin]
+    if {[llength $path_ends] == 0} {
+        break
+    }
+    set round_swaps 0
+    foreach path_end $path_ends {
+        set endpoint [$path_end pin]
+        # Cells next to the endpoint first: they serve the fewest other paths
+        foreach inst [path_drivers $path_end] {
+            set slack [hold_slack $endpoint]
+            if {$slack >= $margin_sta} {
+                break
+            }
+            set old [$inst getMaster]
+            foreach new [slower_flavours $old] {
+                set hold_floor [expr {min([sta::worst_slack_scene $fast_scene min], $slack)}]
+                replace_cell [$inst getName] [$new getName]
+                if {[hold_slack $endpoint] > $slack + 0.05e-12
+                    && [sta::worst_slack_scene $slow_scene max] >= $setup_floor
+                    && [sta::worst_slack_scene $fast_scene min] >= $hold_floor
+                    && [sta::max_slew_violation_count] <= $slew_ceiling} {
+                    incr round_swaps
+                    break
+                }
+                replace_cell [$inst getName] [$old getName]
+            }
+        }
+    }
+    puts "eco: hold round $round, [llength $path_ends] endpoints within the margin, $round_swaps flavour swaps"
+    incr hold_swaps $round_swaps
+    if {$round_swaps == 0} {
+        break
+    }
+}
+puts "eco: $hold_swaps cells on short paths given a slower flavour"
+
+# The swaps leave their nets' estimates marked invalid, which stops the
+# buffer repair (EST-0104), so the estimates and the extraction are read again
+if {$hold_swaps > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+    }
+}
+timing holdvt
+
+# Buffers for what the swaps left. The repair is not called without a
+# miss: on its way out it destroys the wires of every net on a swapped cell
+# (run eco-7).
+if {[sta::worst_slack_scene $fast_scene min] < $margin_sta} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
 timing hold
 
 # ----------------------------------------------------------------------------
@@ -241,12 +356,19 @@ dict for {name state} [cell_state $block] {
 puts "eco: [llength $added] cells added, [llength $resized] resized, $swapped swapped"
 
 # Flavour swaps keep every pin shape, so their wires stay valid. With no
-# cell added, resized or moved, the incremental global route is left open:
-# its end would destroy the wires of every net on a swapped cell, and the
-# detailed router, which sweeps the whole die on each pass, would have to
-# route them again (about 20 minutes a pass at 8 threads, run route-3).
+# cell added, resized or moved and every wire still there, the incremental
+# global route is left open: its end would destroy the wires of every net on
+# a swapped cell, and the detailed router, which sweeps the whole die on each
+# pass, would have to route them again (about 20 minutes a pass at 8
+# threads, run route-3). A net that lost its wires anyway is routed again.
 set kept_guides [dict create]
-if {[llength $added] == 0 && [llength $resized] == 0} {
+set unwired_now 0
+foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] eq "NULL"} {
+        incr unwired_now
+    }
+}
+if {[llength $added] == 0 && [llength $resized] == 0 && $unwired_now == 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
