@@ -85,9 +85,29 @@ wired without counting, so a setup repair by swaps alone would have
 stopped there too; it now counts the nets without wires and routes them
 again.
 
+Sign-off of the result
+----------------------
+
+``signoff run signoff/wcb.toml --only parasitics,slack,lvs,routing,electrical``
+on trial d's final database and GDS, in the same copy:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 186 s
+   PASS  electrical   13 of 13 items passed, 582 s
+   PASS  parasitics   3 of 3 items passed, 586 s
+   PASS  slack        36 of 36 items passed, 588 s
+   PASS  routing      6 of 6 items passed, 1070 s
+   figures: wire_length_um=6.0879e+05 period_ns=0.909 setup_slack_ns=0.017492 hold_slack_ns=0.009028
+   SIGNOFF PARTIAL wcb (not signed off): 5 passed; not run: ...
+
+Hold at FF reads +9.03 ps in both modes, as the stage's own extraction
+said, and setup +17.49 ps at SS, as before the swap.
+
 What was not run
 ----------------
 
 The buffer path (added cells, detailed route of the changed nets) was not
-exercised, since the swaps left nothing for it. The margin of 6 ps was a
+exercised, since the swaps left nothing for it. The other sign-off checks
+were not run on trial d's database. The margin of 6 ps was a
 setting of this trial only: the flow keeps 2 ps (``flow/config.mk``).
