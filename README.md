@@ -24,16 +24,26 @@ The figures below come from run `route-5`, one `make signoff` from a clean
 checkout of commit 02ca5dc that built every stage to GDS, ran the ECO
 stage, the views, the sign-off (run `signoff-7`) and the project's own
 checks as one command, and from the release run on the same database (run
-`release-2`). Later commits change only records and documents, except
-commit 4238ba8, which adds a step to the global route stage (below) that
-no routed run has used yet.
+`release-2`). Two flow changes came after it: a leaf step in the global
+route stage (commit 4238ba8) and a hold repair by flavour swaps in the ECO
+stage (commit beaef6a, run `eco-7`).
 
 The sign-off command gives **SIGNOFF PASS** on this database (28 passed,
 the rest not applicable), both in the run inside `make signoff` and in the
 release run, with an empty pending list. Every target below is met. The
 project's own clock report, which holds the tree to tighter targets than
-the sign-off, misses one of them (the clock-pin slew at FF, below), so the
-own checks do not all pass and the block is not yet signed off in full.
+the sign-off, misses one of them on this database (the clock-pin slew at
+FF, below), so the own checks do not all pass and the block is not yet
+signed off in full.
+
+Run `route-6`, a `make signoff` from a clean checkout with both flow
+changes (started at commit dfd4d62 and fast-forwarded to beaef6a before
+its ECO stage, which alone reads the changed files), routed with no
+violation, and its routed database meets every target of the clock
+report at SS, TT and FF (clock-pin slew 50.1, 35.8 and 28.6 ps, run by
+hand before the ECO stage). Its sign-off step and the rest of its own
+checks had not run when this commit was made, so it has no verdict yet and
+the table keeps route-5's figures.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -64,27 +74,36 @@ every power and IR figure here is an estimate.
 What is open:
 
 - The clock-pin slew at FF in the project's own clock report: 50.1 ps
-  against its target of 45 ps, on tag registers of combine entry 20
-  (worst `tag_q[21]`), whose leaf holds two register groups 14 to 19 um apart (runs grt-8 and
-  grt-10). The sign-off's limit (60 ps at TT, 52.9 ps) is met. Commit
-  4238ba8 adds a step to the global route stage that centres such a
-  leaf's buffer on its registers; on this run's tree it took that leaf
-  from 68.0 to 31.1 ps at FF on the global route estimate, with the port
-  registers and hold unchanged (run grt-10). No routed run has used it
-  yet, so it is open until the next `make signoff` from a clean checkout.
-- Hold at FF is met by 2.0 ps only, on a scan-in pin of the RwD skid
-  (`skid_word_q[547]/SI`), which is the ECO stage's own margin. A change
-  of the tree, such as the step of commit 4238ba8, can move it either
-  way, and the ECO stage is then the repair.
-- The ECO stage ran as a scripted stage but had nothing to repair on this
-  database (setup +17.5 ps and hold +2.0 ps at its own extraction, over
-  its 2 ps margins). Its path for added or resized cells, with the
-  router's passes over the whole die, was last exercised on run `route-3`,
-  where it did not finish.
-- Detailed routing took 173 minutes in run `route-5` (111 in `route-4`);
-  its first two repair passes took 52 and 37 minutes, the first of them
-  beside a CI run on the same machine. The rest of the rise was not looked
-  into.
+  against its target of 45 ps on route-5, on tag registers of combine
+  entry 20, whose leaf holds two register groups 14 to 19 um apart (runs
+  grt-8 and grt-10). The sign-off's limit (60 ps at TT, 52.9 ps) is met.
+  The leaf step of commit 4238ba8 centres such a leaf's buffer on its
+  registers. On route-6's routed database the clock report passes at all
+  three corners (28.6 ps at FF, run `route-6`), but that run's sign-off
+  and full own checks are still to be run, so the item stays open until
+  `make signoff` finishes on it.
+- Hold at FF is met by 2.0 ps only on route-5, on a scan-in pin of the RwD
+  skid (`skid_word_q[547]/SI`), which is the ECO stage's own margin. The
+  ECO stage now repairs such a path by giving a cell on it a slower
+  flavour, which keeps every wire: with a 6 ps margin set for the trial,
+  one swap took it to +9.0 ps at extraction and in the sign-off's timing
+  (run `eco-7`). The flow keeps its 2 ps margin.
+- On route-6 the ECO stage's extraction reads setup +7.3 ps at SS, against
+  +17.5 ps on route-5, on the decision loop from an RwD address copy to
+  `u_decide/merge_found_q`, whose launch clock arrives 59.5 ps after its
+  capture clock (run `route-6`). It is met, with less room.
+- The ECO stage's path for added or resized cells, with the router's
+  passes over the whole die, was last exercised on run `route-3`, where
+  it did not finish. The flavour swap path ran in full in run `eco-7`,
+  which also showed that a repair command can destroy the wires of a
+  swapped cell's nets. The stage now routes such nets again, a path that
+  has not run yet.
+- Detailed routing took 197 minutes in run `route-6` with nothing else on
+  the machine (173 in `route-5`, 111 in `route-4`), so a full `make
+  signoff` no longer fits a working session with its sign-off. The first
+  repair pass alone took 56 minutes, and the last 17 violations, at the
+  outputs of combine entries' clock gates, needed the stubborn-tile pass
+  (26 minutes). The cause of the rise was not looked into further.
 
 ## Release 1.1
 
@@ -163,7 +182,7 @@ The main make targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database and routes only the changed nets again, and keeps every wire when nothing but flavours changed; in run `route-5` it had nothing to repair |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database, hold first by slower flavours of the cells on short paths, routes only the changed nets again, and keeps every wire when nothing but flavours changed; in run `route-5` it had nothing to repair |
 | `make views` | GDS, LEF abstract, netlist, SPEF, constraints per mode and a timing model per corner in `build/wcb/views` |
 | `make views-check` | the views read back against the outline, the pin plan, the netlist and the block's own port timing |
 | `make clock-report` | clock insertion, skew, port-register spread, clock slew and macro clock lead at SS, TT and FF, against the specification's tree targets |
@@ -179,7 +198,11 @@ threads (run `route-5`), and took 4 minutes to the floorplan, 17 to place,
 18 for the clock tree and its repair, 28 for global routing, 173 for
 detailed routing, 8 for the final step, 16 for the ECO stage, 6 for the
 views, 51 for the sign-off and 16 for the project's own checks, 5 hours
-and 38 minutes in all. The release run went beside the sign-off.
+and 38 minutes in all. The release run went beside the sign-off. Run
+`route-6` took 5 minutes to the floorplan, 18 to place, 28 for the tree,
+40 for global routing (the two slowed by a trial beside them), 197 for
+detailed routing, 9 for the final step and 19 for the ECO stage; its
+views, sign-off and own checks had not run when this commit was made.
 
 ## The project's own checks
 
@@ -196,7 +219,7 @@ Each was seen to fail on a bad input, as the last column says.
 | No control output unknown after reset (Icarus, four-state) | `tests/xprop/run.sh` | passes | the same run with the reset never asserted (`+skip_reset`) |
 | Scan shift through every chain | `tests/scan/run_scan_shift.sh` | 9 of 9 chains on the routed netlist | a placed netlist with one chain cut, in a temporary copy |
 | Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.41% VDD, 1.57% VSS at 1.25 times the sustained window's power (68.80 mW, run signoff-7) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
-| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | fails at FF: clock-pin slew 59.8, 52.9 and 50.1 ps against 80, 55 and 45; the port registers lie within -38.6 to +27.7 ps (SS), -30.9 to +24.8 ps (TT) and -26.1 to +26.1 ps (FF) of the mean against 40, and the macro clock lead (65.3 to 120.4 ps at SS, 35.2 to 74.3 ps at FF) is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
+| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | on route-6's routed database, run by hand, passes at all three corners (clock-pin slew 50.1, 35.8 and 28.6 ps); on route-5 it fails at FF: clock-pin slew 59.8, 52.9 and 50.1 ps against 80, 55 and 45; the port registers lie within -38.6 to +27.7 ps (SS), -30.9 to +24.8 ps (TT) and -26.1 to +26.1 ps (FF) of the mean against 40, and the macro clock lead (65.3 to 120.4 ps at SS, 35.2 to 74.3 ps at FF) is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
 | Views read back: outline, pins by edge and layer, model ports and arcs against the netlist, constraints per mode | `tests/views/run.sh` (`make views-check`) | passes, 6 of 6 (abstract, GDS, models at SS and FF, constraints of both modes) | twelve bad views, such as a shrunk outline, a moved pin and a shifted arc (`tests/views/cases/run.sh`, in CI) |
 
 Two generators serve the sign-off configuration. `flow/bump_sources.tcl`
