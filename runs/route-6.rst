@@ -39,6 +39,7 @@ Detailed route             197 min     21,725 violations after the first pass,
                                        609,157 um, 799,157 vias; peak 26.1 GB
 Final report and GDS       9 min 
 ECO stage                  19 min      no cell changed, no net routed again
+Views                      6 min       eight views
 =========================  ==========  ===========================================
 
 The tree stage and the global route stage repeated run grt-10 line for
@@ -132,13 +133,35 @@ The moved leaf took the worst register clock pin off the list: the
 slowest clock pin at every corner is now a macro clock pin. The port
 registers and the macro clock lead moved by less than 1 ps.
 
+Views
+-----
+
+The views that the run's ``make views`` step wrote, with their checksums
+(taken with ``sha256sum`` in ``build/wcb/views``). They are not a release,
+since the database has no sign-off verdict. The abstract is byte for byte
+that of release 1.1.
+
+=====================  ==================================================================
+File                   SHA-256
+=====================  ==================================================================
+``wcb.gds``            d1ace22bca8a694b6bef81547b9c08919a84976b502d5ed7c6187d1e6050b039
+``wcb.lef``            78f0c108f8df7d0e52bf20962faad2f561d5a87bba9658ef2115063779eb2694
+``wcb.v``              ac136fc5db852a5a893502aa4a67ca23827f528a5220b9bea7f7e15843a649c1
+``wcb.spef``           cf7e22b3aaafe7797d1fe9c3f410741e33802a954b0c13124c2381b3656e8a4e
+``wcb_func.sdc``       7e19bf048d58cc7f48f0c0fe02ec8c2bdf857f07b63e4bc73c3ad44c25313e1f
+``wcb_shift.sdc``      2657934f1e2d88ca3cb6072c677ec548060332458bec1f451bcd0f3df3a0b0e8
+``wcb_slow.lib``       72dc8364af6d948994ab2874500e0e9b6350a9df2a805a82cc86f019da5a8ea0
+``wcb_fast.lib``       3f2343fdccca0abf49ec9340dbe7261f14bb3929dd870022abcc3862e7af9183
+=====================  ==================================================================
+
 What was not run
 ----------------
 
-The working session ended while ``make signoff`` wrote the views (from
-23:33), about 5.5 hours after its start, so its sign-off step (``signoff
-run signoff/wcb.toml``, about 50 minutes) and its own checks did not run
-on this database, and ``make signoff`` has no exit status. A second ``make
+``make signoff`` wrote the views from 23:33 to 23:39 and then began its
+sign-off step (``signoff run signoff/wcb.toml``, about 50 minutes), which
+was still running when the working session ended, so the sign-off and the
+own checks have no result on this database, and ``make signoff`` has no
+exit status. A second ``make
 signoff`` in the same build keeps every stage by its input hashes and runs
 only what is left. Until they do, route-5 (run signoff-7) remains the signed-off
 database. The clock report above was run by hand, outside ``make``, on

@@ -201,8 +201,9 @@ views, 51 for the sign-off and 16 for the project's own checks, 5 hours
 and 38 minutes in all. The release run went beside the sign-off. Run
 `route-6` took 5 minutes to the floorplan, 18 to place, 28 for the tree,
 40 for global routing (the two slowed by a trial beside them), 197 for
-detailed routing, 9 for the final step and 19 for the ECO stage; its
-views, sign-off and own checks had not run when this commit was made.
+detailed routing, 9 for the final step, 19 for the ECO stage and 6 for
+the views; its sign-off step began 5 hours and 33 minutes after the
+start and had not ended when this commit was made.
 
 ## The project's own checks
 
