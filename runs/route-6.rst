@@ -133,6 +133,25 @@ The moved leaf took the worst register clock pin off the list: the
 slowest clock pin at every corner is now a macro clock pin. The port
 registers and the macro clock lead moved by less than 1 ps.
 
+Own checks run by hand
+----------------------
+
+While the sign-off step ran, the project's own checks that do not read the
+sign-off's output were run by hand in the run's clone, with the same
+scripts and arguments as ``make own-checks``, on the database after the
+ECO stage:
+
+.. code-block:: text
+
+   xprop          XPROP PASS
+   vt-share       PASS  vt_share       SLVT 14.1% of cells, limit 35%  (70,708 cells)
+   floorplan      check_floorplan: all items passed (56.6% utilization)
+   scan-shift     SCAN SHIFT PASS, 9 of 9 chains on the routed netlist
+   views-check    views-check: 6 passed, 0 failed
+
+With the clock report above, six of the seven own checks pass on this
+run. The IR report reads the sign-off's output and was not run.
+
 Views
 -----
 
@@ -164,6 +183,7 @@ own checks have no result on this database, and ``make signoff`` has no
 exit status. A second ``make
 signoff`` in the same build keeps every stage by its input hashes and runs
 only what is left. Until they do, route-5 (run signoff-7) remains the signed-off
-database. The clock report above was run by hand, outside ``make``, on
-the database before the ECO stage. No release run and no layout picture
+database. The clock report and the own checks above were run by hand,
+outside ``make``; the clock report read the database before the ECO stage,
+which changed no cell. No release run and no layout picture
 were made from this run.

@@ -41,9 +41,10 @@ changes (started at commit dfd4d62 and fast-forwarded to beaef6a before
 its ECO stage, which alone reads the changed files), routed with no
 violation, and its routed database meets every target of the clock
 report at SS, TT and FF (clock-pin slew 50.1, 35.8 and 28.6 ps, run by
-hand before the ECO stage). Its sign-off step and the rest of its own
-checks had not run when this commit was made, so it has no verdict yet and
-the table keeps route-5's figures.
+hand before the ECO stage). The other own checks but the IR report, run
+by hand on its final database, pass as well. Its sign-off step had not
+ended when this commit was made, so it has no verdict yet and the table
+keeps route-5's figures.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
