@@ -172,12 +172,212 @@ foreach corner {slow fast} {
 timing reread
 
 # ----------------------------------------------------------------------------
+# Flavour swaps
+# ----------------------------------------------------------------------------
+
+# A cell of another threshold voltage keeps its footprint and pin shapes,
+# and so every wire. The swaps are made here one cell at a time with
+# replace_cell. The global router, opened for incremental routing above,
+# marks the nets of a swapped cell as changed, and destroys their wires at
+# the next end of a repair command or of the incremental route: the stock
+# repair_timing -sequence vt_swap did so on its way out, so that 2 swaps
+# left 3 nets without wires (run eco-9); without the incremental route open,
+# the first swap stopped on signal 11 in the global router's watch on the
+# database (run eco-9). A swap stands only if its endpoint gains and setup,
+# hold elsewhere and slew stay within their margins.
+set flavour_order {SL L R}
+
+# Flavours of a cell's footprint, fastest first, that the flow may use
+proc flavours {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem vt]} {
+        return {}
+    }
+    set found {}
+    foreach other $::flavour_order {
+        set candidate [[ord::get_db] findMaster $stem$other]
+        if {$candidate eq "NULL" || ![same_footprint $master $candidate]} {
+            continue
+        }
+        set allowed 1
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $stem$other]} {
+                set allowed 0
+            }
+        }
+        if {$allowed || $other eq $vt} {
+            lappend found [list $other $candidate]
+        }
+    }
+    return $found
+}
+
+# Slower flavours, nearest first
+proc slower_flavours {master} {
+    set slower {}
+    set seen 0
+    foreach entry [flavours $master] {
+        lassign $entry vt candidate
+        if {$candidate eq $master} {
+            set seen 1
+        } elseif {$seen} {
+            lappend slower $candidate
+        }
+    }
+    return $slower
+}
+
+# Faster flavours, nearest first
+proc faster_flavours {master} {
+    set faster {}
+    foreach entry [flavours $master] {
+        lassign $entry vt candidate
+        if {$candidate eq $master} {
+            break
+        }
+        set faster [linsert $faster 0 $candidate]
+    }
+    return $faster
+}
+
+proc hold_slack {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    expr {$path eq "" ? 1.0 : [$path slack]}
+}
+
+proc setup_slack {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    expr {$path eq "" ? 1.0 : [$path slack]}
+}
+
+# The endpoints of a list of paths. A swap makes the timing graph's edges
+# of its cell anew, so that a path found before it must not be read after
+# it: the endpoints are taken first, and each one's path is found again
+# when its turn comes (a path held over a swap stopped the session on an
+# assertion in the timing graph, run eco-9).
+proc path_endpoints {path_ends} {
+    set pins {}
+    foreach path_end $path_ends {
+        lappend pins [$path_end pin]
+    }
+    return $pins
+}
+
+# Standard cells on the path that drive a net, nearest the endpoint first
+proc path_drivers {path_end} {
+    set drivers {}
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[lsearch -exact $drivers $inst] < 0 && ![[$inst getMaster] isBlock]} {
+            lappend drivers $inst
+        }
+    }
+    return [lreverse $drivers]
+}
+
+# SLVT cells and all counted cells, as flow/check_vt_share.tcl counts them
+proc slvt_count {block} {
+    set slvt 0
+    set total 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"
+            || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            continue
+        }
+        incr total
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $slvt $total]
+}
+
+set slow_scene [sta::find_scene slow]
+set fast_scene [sta::find_scene fast]
+set margin_setup_sta [expr {$setup_margin * 1e-12}]
+set margin_sta [expr {$hold_margin * 1e-12}]
+
+# The specification allows SLVT on at most 35% of the cells; the swaps stop
+# one point below it
+lassign [slvt_count $block] slvt_cells counted_cells
+set slvt_ceiling [expr {int(0.34 * $counted_cells)}]
+
+# ----------------------------------------------------------------------------
 # Setup repair by threshold voltage
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-    -skip_size_down -skip_last_gasp -verbose
+set hold_floor_setup [expr {min($margin_sta, [sta::worst_slack_scene $fast_scene min])}]
+set slew_ceiling [sta::max_slew_violation_count]
+set setup_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+                       -endpoint_path_count 1 -slack_max $setup_margin]
+    if {[llength $path_ends] == 0} {
+        break
+    }
+    set round_swaps 0
+    foreach endpoint [path_endpoints $path_ends] {
+        set path_end [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+        if {$path_end eq ""} {
+            continue
+        }
+        # Each step tries every faster flavour of every cell on the
+        # endpoint's path and keeps the one swap that gains most, so that
+        # few cells change and hold loses little. Taking the cells nearest
+        # the endpoint first, in a trial on run drt-3's database, needed 3
+        # swaps for +3.25 ps where the stock repair needed 2 for +5.22 ps.
+        set drivers [path_drivers $path_end]
+        for {set step 0} {$step < [llength $drivers]} {incr step} {
+            set slack [setup_slack $endpoint]
+            if {$slack >= $margin_setup_sta} {
+                break
+            }
+            set setup_floor [expr {min([sta::worst_slack_scene $slow_scene max], $slack)}]
+            set setup_misses [sta::endpoint_violation_count max]
+            set best {}
+            set best_slack [expr {$slack + 0.05e-12}]
+            foreach inst $drivers {
+                set old [$inst getMaster]
+                foreach new [faster_flavours $old] {
+                    set to_slvt [string match *_ASAP7_75t_SL [$new getName]]
+                    if {$to_slvt && $slvt_cells >= $slvt_ceiling} {
+                        continue
+                    }
+                    replace_cell [$inst getName] [$new getName]
+                    set trial [setup_slack $endpoint]
+                    if {$trial > $best_slack
+                        && [sta::worst_slack_scene $slow_scene max] >= $setup_floor
+                        && [sta::endpoint_violation_count max] <= $setup_misses
+                        && [sta::worst_slack_scene $fast_scene min] >= $hold_floor_setup
+                        && [sta::max_slew_violation_count] <= $slew_ceiling} {
+                        set best [list $inst $new $to_slvt]
+                        set best_slack $trial
+                    }
+                    replace_cell [$inst getName] [$old getName]
+                }
+            }
+            if {$best eq {}} {
+                break
+            }
+            lassign $best inst new to_slvt
+            replace_cell [$inst getName] [$new getName]
+            incr round_swaps
+            incr slvt_cells $to_slvt
+        }
+    }
+    puts "eco: setup round $round, [llength $path_ends] endpoints within the margin, $round_swaps flavour swaps"
+    incr setup_swaps $round_swaps
+    if {$round_swaps == 0} {
+        break
+    }
+}
 
 set swapped 0
 dict for {name state} [cell_state $block] {
@@ -198,7 +398,7 @@ puts "eco: $swapped cells changed flavour"
 timing swapped
 
 # ----------------------------------------------------------------------------
-# Slew, sizing and hold repair
+# Sizing
 # ----------------------------------------------------------------------------
 
 # No slew repair: with the incremental global route open, repair_design
@@ -206,7 +406,12 @@ timing swapped
 # detailed wires, and stopped on a net whose route reached one of its
 # three pins (RSZ-0074, run eco-6). Slew is repaired before routing.
 
-repair_timing -setup -setup_margin $setup_margin -sequence sizeup -verbose
+# Larger cells need a placement and a detailed route. The repair is not
+# called without a miss: on its way out it destroys the wires of every net
+# on a swapped cell (runs eco-7 and eco-9).
+if {[sta::worst_slack_scene $slow_scene max] < $margin_setup_sta} {
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup -verbose
+}
 timing sizing
 
 # ----------------------------------------------------------------------------
@@ -215,59 +420,7 @@ timing sizing
 
 # A slower flavour of a cell on a short path keeps every wire, whereas one
 # hold buffer needs a placement and a detailed route that sweeps the whole
-# die (run route-3). A swap stands only if its endpoint gains and setup,
-# hold elsewhere and slew stay within their margins.
-set flavour_order {SL L R}
-
-proc slower_flavours {master} {
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem vt]} {
-        return {}
-    }
-    set slower {}
-    foreach other [lrange $::flavour_order [expr {[lsearch $::flavour_order $vt] + 1}] end] {
-        set candidate [[ord::get_db] findMaster $stem$other]
-        if {$candidate eq "NULL" || ![same_footprint $master $candidate]} {
-            continue
-        }
-        set allowed 1
-        foreach pattern $::env(DONT_USE_CELLS) {
-            if {[string match $pattern $stem$other]} {
-                set allowed 0
-            }
-        }
-        if {$allowed} {
-            lappend slower $candidate
-        }
-    }
-    return $slower
-}
-
-proc hold_slack {pin} {
-    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-    expr {$path eq "" ? 1.0 : [$path slack]}
-}
-
-proc path_drivers {path_end} {
-    set drivers {}
-    foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port]} {
-            continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[lsearch -exact $drivers $inst] < 0 && ![[$inst getMaster] isBlock]} {
-            lappend drivers $inst
-        }
-    }
-    return $drivers
-}
-
-set slow_scene [sta::find_scene slow]
-set fast_scene [sta::find_scene fast]
-set margin_sta [expr {$hold_margin * 1e-12}]
+# die (run route-3).
 set setup_floor [expr {min($setup_margin * 1e-12, [sta::worst_slack_scene $slow_scene max])}]
 set slew_ceiling [sta::max_slew_violation_count]
 set hold_swaps 0
@@ -278,8 +431,11 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     set round_swaps 0
-    foreach path_end $path_ends {
-        set endpoint [$path_end pin]
+    foreach endpoint [path_endpoints $path_ends] {
+        set path_end [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+        if {$path_end eq ""} {
+            continue
+        }
         # Cells next to the endpoint first: they serve the fewest other paths
         foreach inst [path_drivers $path_end] {
             set slack [hold_slack $endpoint]
