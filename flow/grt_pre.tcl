@@ -7,9 +7,14 @@
 # spacing at pin access), where global routing had used 46% and 52% of the
 # tracks against 12% on M7. Reserving more of the lower layers moves long
 # wires up. Set here rather than at the floorplan, so that the placer does
-# not inflate cells by them.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
+# not inflate cells by them. Run drt-3 reserved more of M2 and M3 (0.65
+# and 0.55 against 0.50 and 0.40): global routing's demand there fell by
+# 29% and 19% with no overflow, the first pass's violations from 21,725 to
+# 19,450 and detailed routing from 96 to 82.5 minutes, for 3% more wire
+# and -4.6 ps of routed setup at SS, which two flavour swaps of the ECO
+# stage recover (run eco-9).
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.55
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.20
