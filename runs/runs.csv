@@ -56,3 +56,4 @@ drt-1,5de67cd,drt (diagnostic),,,,,,,"route-7 global route database routed to th
 drt-2,8dbd8ab,drt (diagnostic),,,,,,,"first pass only on the global route database (21725 violations, as route-7); a third of M3/V3/M4 violations lie next to the grid via stacks M2-M5 (35.7% against 4.3% of random row points), SE pin strip twice its share; trial with single on-track cuts in the stacks: 22235 violations (no gain; worst drop unchanged in a straps-fed probe); not taken into the flow"
 drt-3,8dbd8ab,route (trial),-4.6,,8.0,0,0,,"global route with M2 0.65 and M3 0.55 (flow 0.50 and 0.40) from the drt-2 build tree stage: 29% of M2 and 19% of M3 demand moved up, 3% more wire, no overflow; detailed route 19450 violations after the first pass (flow 21725), router 78.6 min (route-7 91.4), step 82.5 min (96); routed setup SS -4.6 ps and hold FF +8.0 ps by clock_groups on its extraction (route-7 +7.3/+6.8 by the ECO stage); not taken into the flow"
 eco-8,f7a5e4e,eco (trial),5.2,0,8.1,,979,,"ECO stage of the head on the drt-3 trial routed database: setup SS -4.58 to +5.22 ps by 2 flavour swaps, hold FF +8.05; the 3 swapped nets lost their wires and the die-wide detailed route reported 979 then 900 violations (893 M1/M2 metal spacing not mended), then DRT-1231 on an untouched pin; stopped after 57 min as not converging; no sign-off"
+eco-9,b678e4c,eco (trial),3.9,0,8.1,,0,,"ECO stage on the drt-3 trial routed database: repair_timing -sequence vt_swap destroyed the wires of its swapped cells' 3 nets on its way out (the incremental global route's update); the stage now swaps flavours itself with replace_cell, best gain per step: setup SS -4.58 to +3.93 ps by 2 swaps, hold FF +8.05 unchanged, 0 nets without wires, no detailed route; router on the routed database with every guide kept: same 328 M1 and 565 M2 metal spacing violations as eco-8 (guides not their cause)"
