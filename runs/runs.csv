@@ -57,3 +57,7 @@ drt-2,8dbd8ab,drt (diagnostic),,,,,,,"first pass only on the global route databa
 drt-3,8dbd8ab,route (trial),-4.6,,8.0,0,0,,"global route with M2 0.65 and M3 0.55 (flow 0.50 and 0.40) from the drt-2 build tree stage: 29% of M2 and 19% of M3 demand moved up, 3% more wire, no overflow; detailed route 19450 violations after the first pass (flow 21725), router 78.6 min (route-7 91.4), step 82.5 min (96); routed setup SS -4.6 ps and hold FF +8.0 ps by clock_groups on its extraction (route-7 +7.3/+6.8 by the ECO stage); not taken into the flow"
 eco-8,f7a5e4e,eco (trial),5.2,0,8.1,,979,,"ECO stage of the head on the drt-3 trial routed database: setup SS -4.58 to +5.22 ps by 2 flavour swaps, hold FF +8.05; the 3 swapped nets lost their wires and the die-wide detailed route reported 979 then 900 violations (893 M1/M2 metal spacing not mended), then DRT-1231 on an untouched pin; stopped after 57 min as not converging; no sign-off"
 eco-9,b678e4c,eco (trial),3.9,0,8.1,,0,,"ECO stage on the drt-3 trial routed database: repair_timing -sequence vt_swap destroyed the wires of its swapped cells' 3 nets on its way out (the incremental global route's update); the stage now swaps flavours itself with replace_cell, best gain per step: setup SS -4.58 to +3.93 ps by 2 swaps, hold FF +8.05 unchanged, 0 nets without wires, no detailed route; router on the routed database with every guide kept: same 328 M1 and 565 M2 metal spacing violations as eco-8 (guides not their cause)"
+route-8,f1376a4,make signoff (clean checkout),3.9,0,8.1,0,0,10346,"one make signoff from a clean checkout of f1376a4 (global route M2 0.65 and M3 0.55; ECO setup swaps by replace_cell), 179 min: DR 19450 first pass, 88 min step, 623425 um; ECO -4.58 to +3.93 ps SS by 2 swaps, nothing rerouted; sign-off signoff-10 failed only record (wire +2.4% over route-4's recorded figure); own checks 7 of 7"
+signoff-10,f1376a4,signoff,3.9,0,8.1,0,0,10346,"inside route-8: 27 passed, record failed (wire_length_um 6.2343e+05 against 6.0909e+05, 2% allowed)"
+signoff-11,f1376a4,signoff --record,3.9,0,8.1,0,0,10346,"runs/signoff.csv renewed from route-8's database (wire, cell area, power, setup and hold figures); SIGNOFF PASS with record N/A"
+signoff-12,3bedae5,signoff,3.9,0,8.1,0,0,10346,"route-8's database on the renewed record: SIGNOFF PASS, 28 passed (record 20 of 20)"
