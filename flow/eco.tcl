@@ -281,6 +281,15 @@ proc path_drivers {path_end} {
     return [lreverse $drivers]
 }
 
+# Estimates for every net, and the extraction read again over them, after
+# swaps have marked their nets' estimates invalid
+proc reread_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+    }
+}
+
 # SLVT cells and all counted cells, as flow/check_vt_share.tcl counts them
 proc slvt_count {block} {
     set slvt 0
@@ -410,6 +419,9 @@ timing swapped
 # called without a miss: on its way out it destroys the wires of every net
 # on a swapped cell (runs eco-7 and eco-9).
 if {[sta::worst_slack_scene $slow_scene max] < $margin_setup_sta} {
+    if {$setup_swaps > 0} {
+        reread_parasitics
+    }
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup -verbose
 }
 timing sizing
@@ -465,13 +477,11 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: $hold_swaps cells on short paths given a slower flavour"
 
-# The swaps leave their nets' estimates marked invalid, which stops the
-# buffer repair (EST-0104), so the estimates and the extraction are read again
-if {$hold_swaps > 0} {
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
-    }
+# The swaps, for setup as for hold, leave their nets' estimates marked
+# invalid, which stops the buffer repair (EST-0104; after setup swaps
+# alone in run eco-10), so the estimates and the extraction are read again
+if {$hold_swaps + $setup_swaps > 0} {
+    reread_parasitics
 }
 timing holdvt
 
@@ -651,6 +661,28 @@ set violations 0
 if {[dict size $reroute] == 0} {
     puts "eco: no net to route again, detailed route skipped"
 } else {
+    # The clock tree's nets carry the tree builder's non-default rule
+    # (double spacing), and their wires taper to the default rule at the
+    # pins. The router, reading back wires that it did not route in this
+    # session, checks the tapered pieces against the rule: 892 of the 893
+    # metal spacing violations on M1 and M2 that it did not mend in runs
+    # eco-8 and eco-10 lay on such pieces, 769 of them against a supply
+    # rail. The nets that keep their wires lose the rule while the router
+    # runs and get it back after; the nets that are routed again keep it.
+    # On run drt-3's database the router then routed three nets in three
+    # passes (85, 6, 0 violations) where it had left 930 (run eco-10).
+    set kept_rules [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
+            continue
+        }
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set kept_rules [$net getName] $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "eco: non-default rule taken off [dict size $kept_rules] nets that keep their wires"
     for {set round 1} {1} {incr round} {
         # The error that stops the router carries only its number, so the
         # pins come from the router's own messages
@@ -683,6 +715,10 @@ if {[dict size $reroute] == 0} {
                 }
                 dict unset kept_guides $name
             }
+            if {[dict exists $kept_rules $name]} {
+                $net setNonDefaultRule [dict get $kept_rules $name]
+                dict unset kept_rules $name
+            }
             lappend retry $name
         }
         if {$retry eq {}} {
@@ -690,6 +726,10 @@ if {[dict size $reroute] == 0} {
         }
         puts "eco: routing again with [llength $retry] more nets: $retry"
     }
+    dict for {name rule} $kept_rules {
+        [$block findNet $name] setNonDefaultRule $rule
+    }
+    puts "eco: non-default rule given back to [dict size $kept_rules] nets"
 }
 
 filler_placement $::env(FILL_CELLS)
