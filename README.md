@@ -12,55 +12,73 @@ macros.
 
 ![Routed layout](doc/routed.png)
 
-The picture shows the routed design of run `route-7` (commit 5de67cd,
-after its ECO stage, which changed nothing): the nine line-store macros in
-three columns east of centre, the completion and snoop queue macros in the
-west band and the tracker payload macro in the north band, drawn with the
-M5 to M7 straps and signal wires.
+The picture shows the routed design of run `route-8` (commit f1376a4,
+after its ECO stage, which swapped two cells' threshold voltage and
+rerouted nothing): the nine line-store macros in three columns east of
+centre, the completion and snoop queue macros in the west band and the
+tracker payload macro in the north band, drawn with the M5 to M7 straps
+and signal wires.
 
 ## Status
 
-**Signed off.** Run `route-7` is one `make signoff` from a clean checkout
-of commit 5de67cd (empty `build/`, 8 threads, started once as one
-command). It built every stage from synthesis to GDS, ran the ECO stage,
-the views, the whole sign-off (run `signoff-9`) and the project's own
-checks, and exited with status 0 after 188 minutes:
+**Signed off by run `route-7`; the head's flow is built and passes every
+check of the design (run `route-8`), and its sign-off passes on the
+renewed record (run `signoff-12`), but no one-command `make signoff` of
+the head has passed yet.**
+
+- Run `route-7` is one `make signoff` from a clean checkout of commit
+  5de67cd (empty `build/`, 8 threads, started once as one command), which
+  exited with status 0 after 188 minutes with `SIGNOFF PASS wcb: 28
+  passed` and `own checks: 7 passed, 0 failed`. Release 1.2 is its views.
+- Commit f1376a4 changed two stage inputs: global routing reserves more
+  of M2 and M3 (run `drt-3`), and the ECO stage makes its setup flavour
+  swaps itself so that swapped cells keep their wires (run `eco-9`). Run
+  `route-8` is one `make signoff` from a clean checkout of f1376a4: 179
+  minutes, every stage built, the ECO stage closed the routed setup miss
+  (-4.58 to +3.93 ps at SS) by two swaps without routing, own checks 7 of
+  7, and the sign-off (run `signoff-10`) passed every check of the design
+  and failed only `record`: the wire length lay 2.4% above the recorded
+  figure (2% allowed), moved on purpose by the global route change.
+- The record was renewed from route-8's database with `signoff run
+  --record` (run `signoff-11`, commit 3bedae5), and the plain sign-off of
+  route-8's database on the renewed record (run `signoff-12`) gives:
 
 ```
 SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-own checks: 7 passed, 0 failed
 ```
+
+- The ECO stage changed again after f1376a4 (commit e52cea4): its path
+  for added cells now takes the clock tree's non-default rule off the
+  nets that keep their wires while the router runs (run `eco-10`), and it
+  reads the parasitics again after setup swaps before a stock repair. On
+  route-8's database the stage takes neither path, so `make signoff` at
+  the head is expected to rebuild route-8's database; it has not been run.
 
 The pending list (`signoff/pending`) is empty. Both modes are timed at SS,
 TT and FF, the die meets the outline goal and the grid is as sized. The
-figures below come from runs `route-7` and `signoff-9`. The flow is that of
-commit beaef6a (run `route-6`); the commits after it up to 5de67cd changed
-only this README and the run records, and route-7 repeats route-6 line for
-line (run records `route-6`, `signoff-8` and `route-7`). The commits after
-5de67cd add run records and diagnostics outside the stages (runs `drt-1`
-to `drt-3` and `eco-8`) and change no input of any stage, so `make signoff` at the
-head builds the flow that route-7 signed off.
+figures below come from runs `route-8` and `signoff-12` (flow of commit
+f1376a4, record of commit 3bedae5).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-9 | met |
-| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-9 | met |
-| Completion latency without contention | at most 14 cycles | 8 | signoff-9 | met |
-| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-9 | met |
-| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-9 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-9 | met |
-| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-9 | met |
-| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-7 | met |
-| Setup, routed, both modes, SS, TT and FF | no negative slack | +7.3 ps at SS (TT +127.8, FF +171.5) | signoff-9 | met |
-| Hold, routed, both modes, SS, TT and FF | no negative slack | +6.8 ps at FF, +17.0 ps at SS, +20.4 ps at TT | signoff-9 | met |
-| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 305.0 ps at SS against 320) | signoff-9 | met |
-| Clock-pin slew | at most 60 ps at TT | 26.3 ps at the registers | signoff-9 | met |
-| Port registers from their mean | at most 45.5 ps (5% of the period) | 39.2 ps at SS (0 of 3,050 over), 31.4 ps at TT, 26.5 ps at FF | signoff-9 | met |
-| Clock tree targets of the specification (own clock report) | port registers within 40 ps; clock-pin slew 80, 55 and 45 ps at SS, TT and FF | port registers within -38.6 to +28.0 ps (SS); clock-pin slew 50.1, 35.8 and 28.6 ps (a macro clock pin) | route-7 | met |
-| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.25% at 68.82 mW (1.57% at 1.25 times) | signoff-9 | met |
-| Crossings, equivalence, RTL match | clean | clean | signoff-9 | met |
-| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-9 | met |
-| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-7 | met |
+| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-12 | met |
+| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-12 | met |
+| Completion latency without contention | at most 14 cycles | 8 | signoff-12 | met |
+| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-12 | met |
+| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-12 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-12 | met |
+| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-12 | met |
+| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-8 | met |
+| Setup, routed, both modes, SS, TT and FF | no negative slack | +3.9 ps at SS (TT +128.4, FF +171.5), after two ECO flavour swaps | signoff-12 | met |
+| Hold, routed, both modes, SS, TT and FF | no negative slack | +8.1 ps at FF, +24.2 ps at SS, +16.0 ps at TT | signoff-12 | met |
+| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 280.3 ps at SS against 320) | signoff-12 | met |
+| Clock-pin slew | at most 60 ps at TT | 23.6 ps at the registers | signoff-12 | met |
+| Port registers from their mean | at most 45.5 ps (5% of the period) | 35.4 ps at SS (0 of 3,050 over), 27.4 ps at TT, 23.4 ps at FF | signoff-12 | met |
+| Clock tree targets of the specification (own clock report) | port registers within 40 ps; clock-pin slew 80, 55 and 45 ps at SS, TT and FF | port registers within -37.8 to +29.6 ps (SS); clock-pin slew 49.9, 35.8 and 28.5 ps (a macro clock pin) | route-8 | met |
+| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.25% at 69.23 mW (1.57% at 1.25 times) | signoff-12 | met |
+| Crossings, equivalence, RTL match | clean | clean | signoff-12 | met |
+| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-12 | met |
+| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-8 | met |
 
 Power and drop are taken over the workload run's sustained window (1,215
 to 3,033 ns), which is the peak that the limits mean. The SRAM models carry
@@ -69,50 +87,42 @@ every power and IR figure here is an estimate.
 
 What is open, or met with little room:
 
-- Setup at SS is met by 7.3 ps, on the decision loop of the
-  specification, section 6.3, from an RwD address copy through a combine
-  entry's compare to `u_decide/merge_found_q`, whose launch clock arrives
-  59.5 ps after its capture clock (run `route-6`). Hold at FF is met by
-  6.8 ps on a scan-in pin of the RwD skid. Both are above the ECO stage's
-  2 ps margins, so the stage changed nothing.
-- The ECO stage cannot yet route again the nets that its repair
-  touches. Run `eco-8` gave it drt-3's routed database (setup -4.58 ps
-  at SS): two flavour swaps took setup to +5.22 ps, the incremental
-  global route left the swapped cells' 3 nets without wires, and the
-  router, sweeping the whole die for them, reported 979 and then 900
-  violations (893 metal spacing on M1 and M2 that it did not mend)
-  before a pin without an access point stopped it; the run was stopped
-  after 57 minutes. Route-7's ECO stage had nothing to repair and never
-  took this path, so its sign-off stands, but any later run whose ECO
-  stage changes a cell is not expected to finish clean. The path for
-  added or resized cells was last exercised on run `route-3`, where it
-  did not finish either.
-- Run time. On the machine of route-7 a full `make signoff` takes 188
-  minutes, of which detailed routing takes 96; on the machine of route-6,
-  which did the same work about twice as slowly, the stages alone took
-  5 hours 22 minutes and the whole would not fit a working session with
-  its sign-off. Three runs read the router's violations and tried two
-  causes; neither trial was taken into the flow:
-  - `drt-1`: after the second pass the violations are spread over the
-    standard-cell areas, not at the macro edges (2.8% in the 3 um ring
-    that holds 13.8% of the die); the scan enable's repair-built tree
-    touches 19.1% of them with 5.0% of the pins.
-  - `drt-2`: a third of the first pass's violations on M3 and M4 lie
-    next to the grid's via stacks from the M2 rails to the M5 straps
-    (seven to eight times their share of the rows), and the scan flop's
-    SE pin strip draws twice its share, while the scan enable's tree
-    holds only 2.3% of the placement's wire. Single on-track cuts in the
-    stacks gave 22,235 violations against 21,725, so the stacks stay as
-    built; fewer stacks would need a sparser grid, which the drop limit
-    rules out.
-  - `drt-3`: giving global routing less of M2 and M3 (0.65 and 0.55
-    against 0.50 and 0.40) lowered the first pass to 19,450 and the
-    detailed routing step to 82.5 minutes, but the routed setup at SS
-    fell to -4.6 ps (route-7: +7.3 ps) on the drain's address index
-    fanout into the combine entries (read by `flow/clock_groups.tcl` on
-    the trial's own extraction; no sign-off ran on it). The ECO stage
-    closed that miss by two flavour swaps but could not route the
-    touched nets (run `eco-8`).
+- No one-command `make signoff` of the head has passed. Route-8's only
+  miss was the record, since renewed; the ECO stage's script changed
+  after it (see above). The next long run is `make signoff` from a clean
+  checkout of the head.
+- Setup at SS is met by 3.9 ps, 1.9 ps above the ECO stage's margin, on
+  the drain's address index fanout into the head word registers
+  (`u_drain/address_index[1]` to `u_drain/head_word_q[586]`), after the
+  ECO stage made two of its cells faster; before the stage it missed by
+  4.58 ps (route-8's extraction). Hold at FF is met by 8.1 ps on the
+  input `rwd_data[229]` into the RwD skid.
+- The ECO stage's path for added or resized cells has now routed clean
+  once, on a trial only: on drt-3's routed database with three hold
+  buffers forced in (hold margin 9 ps, the hold swaps skipped), run
+  `eco-10` routed the 76 nets that the incremental global route left
+  without wires clean in 18.5 minutes, by taking the clock tree's
+  non-default rule off the nets that keep their wires (the cause of the
+  893 unmended violations of run `eco-8`). But that route undid the
+  setup swaps (+3.93 ps before it, -4.43 ps after it at SS), and the
+  stage does not repair again after routing, so on this path it can end
+  with a setup miss. It has not run inside a `make signoff`. With the
+  rule off, the nets that the stage routes keep only the default spacing
+  from the clock tree's wires. The stage's path for flavour
+  swaps alone, the usual one, keeps every wire and routes nothing (runs
+  `eco-9` and `route-8`).
+- Run time. On this machine a full `make signoff` takes 179 minutes
+  (route-8), of which detailed routing takes 88; the router's first
+  pass leaves 19,450 violations spread over the standard-cell areas.
+  Runs `drt-1` and `drt-2` found no single cause: the scan enable's
+  pins draw twice their share, a third of the first pass's violations on
+  M3 and M4 lie next to the grid's via stacks from the M2 rails to the
+  M5 straps (single on-track cuts there gave no gain, and a sparser grid
+  would break the drop limit). Run `drt-3`'s layer change, taken into
+  the flow at f1376a4, cut the router's first pass from 21,725 to 19,450
+  violations and the full run from 188 to 179 minutes. On a machine
+  about twice as slow per thread (route-6's) the whole would take about
+  five and a half hours.
 
 ## Release 1.2
 
@@ -204,31 +214,33 @@ The main make targets are listed below.
 | `make signoff` | every stage to GDS, the ECO stage, the views, the whole sign-off and the project's own checks |
 | `make ci` | what CI runs |
 
-`make signoff` ran once from a clean checkout of commit 5de67cd, with 8
-threads (run `route-7`), and took 3 minutes to the floorplan, 10 to place,
-12 for the clock tree and its repair, 15 for global routing, 96 for
-detailed routing, 5 for the final step, 11 for the ECO stage, 4 for the
-views, 19 for the sign-off and 11 for the project's own checks, 188
-minutes in all, with a peak of 26.6 GB in detailed routing. The same work
-took about twice as long per stage on the machine of run `route-6` (197
-minutes of detailed routing), so a slower machine needs about six hours.
+`make signoff` ran from a clean checkout of commit f1376a4, with 8
+threads (run `route-8`), and took 3 minutes to the floorplan, 10 to place,
+11 for the clock tree and its repair, 18 for global routing, 88 for
+detailed routing, 5 for the final step, 13 for the ECO stage, about 24
+for the views and the sign-off and 8 for the project's own checks, 179
+minutes in all, with a peak of 26.1 GB in detailed routing. Route-7's
+run of commit 5de67cd took 188 minutes on the same machine type; the same
+work took about twice as long per stage on the machine of run `route-6`
+(197 minutes of detailed routing), so a slower machine needs five to six
+hours.
 
 ## The project's own checks
 
 The checks that the sign-off command does not make are short scripts of the
 project's own, listed below with their result on the final database of run
-`route-7`, run by `make signoff` after its sign-off (run `signoff-9`): 7
+`route-8`, run by `make signoff` after its sign-off (run `signoff-10`): 7
 passed, 0 failed.
 Each was seen to fail on a bad input, as the last column says.
 
 | Check | Script | Result | Seen to fail on |
 |---|---|---|---|
 | Floorplan and scan targets (utilization, outline, macros, keep-outs, pins, chains, layers) | `flow/check_floorplan.tcl` | passes | a pin moved to the wrong edge (`tests/cases/pin_wrong_edge`, in CI) |
-| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.1% of 70,708 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
+| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.2% of 70,889 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
 | No control output unknown after reset (Icarus, four-state) | `tests/xprop/run.sh` | passes | the same run with the reset never asserted (`+skip_reset`) |
 | Scan shift through every chain | `tests/scan/run_scan_shift.sh` | 9 of 9 chains on the routed netlist | a placed netlist with one chain cut, in a temporary copy |
-| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.41% VDD, 1.57% VSS at 1.25 times the sustained window's power (68.82 mW, run signoff-9) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
-| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | passes at all three corners: clock-pin slew 50.1, 35.8 and 28.6 ps against 80, 55 and 45 (the line-store mask macro's clock pin); the port registers lie within -38.6 to +28.0 ps (SS), -30.8 to +23.1 ps (TT) and -26.0 to +24.5 ps (FF) of the mean against 40, and the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
+| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.42% VDD, 1.57% VSS at 1.25 times the sustained window's power (69.23 mW, run signoff-10) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
+| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | passes at all three corners: clock-pin slew 49.9, 35.8 and 28.5 ps against 80, 55 and 45 (the line-store mask macro's clock pin); the port registers lie within -37.8 to +29.6 ps (SS), -29.0 to +26.1 ps (TT) and -24.9 to +24.2 ps (FF) of the mean against 40, and the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
 | Views read back: outline, pins by edge and layer, model ports and arcs against the netlist, constraints per mode | `tests/views/run.sh` (`make views-check`) | passes, 6 of 6 (abstract, GDS, models at SS and FF, constraints of both modes) | twelve bad views, such as a shrunk outline, a moved pin and a shifted arc (`tests/views/cases/run.sh`, in CI) |
 
 Two generators serve the sign-off configuration. `flow/bump_sources.tcl`
