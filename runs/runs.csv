@@ -61,3 +61,4 @@ route-8,f1376a4,make signoff (clean checkout),3.9,0,8.1,0,0,10346,"one make sign
 signoff-10,f1376a4,signoff,3.9,0,8.1,0,0,10346,"inside route-8: 27 passed, record failed (wire_length_um 6.2343e+05 against 6.0909e+05, 2% allowed)"
 signoff-11,f1376a4,signoff --record,3.9,0,8.1,0,0,10346,"runs/signoff.csv renewed from route-8's database (wire, cell area, power, setup and hold figures); SIGNOFF PASS with record N/A"
 signoff-12,3bedae5,signoff,3.9,0,8.1,0,0,10346,"route-8's database on the renewed record: SIGNOFF PASS, 28 passed (record 20 of 20)"
+eco-10,e52cea4,eco (trial),-4.4,-4.4,11.0,,0,,"router first-pass report on drt-3's routed database: 892 of the 893 M1/M2 spacing violations touch one of 350 clock tree nets (tapered pieces held to the tree's non-default rule); with the rule taken off the nets that keep their wires: 3 nets routed clean (85, 6, 0); stage trial with 3 forced hold buffers: 76 nets routed clean in 18.5 min, but setup SS +3.93 before the route and -4.43 ps after it (swapped nets routed again); open"

@@ -51,8 +51,9 @@ SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, lev
   for added cells now takes the clock tree's non-default rule off the
   nets that keep their wires while the router runs (run `eco-10`), and it
   reads the parasitics again after setup swaps before a stock repair. On
-  route-8's database the stage takes neither path, so `make signoff` at
-  the head is expected to rebuild route-8's database; it has not been run.
+  route-8's database the new code only reads the parasitics again once,
+  which changes no cell or wire, so `make signoff` at the head is
+  expected to rebuild route-8's database; it has not been run.
 
 The pending list (`signoff/pending`) is empty. Both modes are timed at SS,
 TT and FF, the die meets the outline goal and the grid is as sized. The
@@ -203,7 +204,7 @@ The main make targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database, hold first by slower flavours of the cells on short paths, routes only the changed nets again, and keeps every wire when nothing but flavours changed; in runs `route-5` to `route-7` it had nothing to repair |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database, first by faster (setup) and slower (hold) flavours of the cells on the missing paths, which keeps every wire; only for a miss left over does it size cells or add hold buffers, and then routes the nets without wires again (runs `eco-9` and `eco-10`); in run `route-8` it closed setup by two swaps |
 | `make views` | GDS, LEF abstract, netlist, SPEF, constraints per mode and a timing model per corner in `build/wcb/views` |
 | `make views-check` | the views read back against the outline, the pin plan, the netlist and the block's own port timing |
 | `make clock-report` | clock insertion, skew, port-register spread, clock slew and macro clock lead at SS, TT and FF, against the specification's tree targets |
