@@ -290,6 +290,46 @@ proc reread_parasitics {} {
     }
 }
 
+# The stock repair commands and the end of the incremental global route
+# destroy the wires of every net that the global router marked as changed:
+# the nets of every swapped cell, and of every cell that a repair tried and
+# undid (the stock hold repair left 76 nets without wires for 6 that it
+# changed, run eco-10, and the swaps' gain was lost in the new routes). While
+# they run, no net has its wire: each wire is detached and attached again
+# after. A net that changed loses its wire later, where the nets to route
+# again are chosen; the wire of a net that no longer exists is destroyed.
+proc hold_wires_aside {block} {
+    set held [dict create]
+    foreach net [$block getNets] {
+        if {![signal_net $net]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wire detach
+            dict set held [$net getName] $wire
+        }
+    }
+    return $held
+}
+
+proc attach_held_wires {block held} {
+    set gone 0
+    dict for {name wire} $held {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            odb::dbWire_destroy $wire
+            incr gone
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            utl::error FLW 970 "eco: net $name got a wire while its own was held aside"
+        }
+        $wire attach $net
+    }
+    puts "eco: wires of [expr {[dict size $held] - $gone}] nets attached again, $gone of removed nets destroyed"
+}
+
 # SLVT cells and all counted cells, as flow/check_vt_share.tcl counts them
 proc slvt_count {block} {
     set slvt 0
@@ -322,71 +362,79 @@ set slvt_ceiling [expr {int(0.34 * $counted_cells)}]
 # Setup repair by threshold voltage
 # ----------------------------------------------------------------------------
 
-set hold_floor_setup [expr {min($margin_sta, [sta::worst_slack_scene $fast_scene min])}]
-set slew_ceiling [sta::max_slew_violation_count]
-set setup_swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-    set path_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
-                       -endpoint_path_count 1 -slack_max $setup_margin]
-    if {[llength $path_ends] == 0} {
-        break
-    }
-    set round_swaps 0
-    foreach endpoint [path_endpoints $path_ends] {
-        set path_end [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
-        if {$path_end eq ""} {
-            continue
+# Rounds of setup swaps on the worst endpoints, on the parasitics that the
+# session holds; returns the number of swaps
+proc setup_swap_rounds {label} {
+    global slow_scene fast_scene setup_margin margin_setup_sta margin_sta slvt_cells slvt_ceiling
+    set hold_floor_setup [expr {min($margin_sta, [sta::worst_slack_scene $fast_scene min])}]
+    set slew_ceiling [sta::max_slew_violation_count]
+    set setup_swaps 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set path_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+                           -endpoint_path_count 1 -slack_max $setup_margin]
+        if {[llength $path_ends] == 0} {
+            break
         }
-        # Each step tries every faster flavour of every cell on the
-        # endpoint's path and keeps the one swap that gains most, so that
-        # few cells change and hold loses little. Taking the cells nearest
-        # the endpoint first, in a trial on run drt-3's database, needed 3
-        # swaps for +3.25 ps where the stock repair needed 2 for +5.22 ps.
-        set drivers [path_drivers $path_end]
-        for {set step 0} {$step < [llength $drivers]} {incr step} {
-            set slack [setup_slack $endpoint]
-            if {$slack >= $margin_setup_sta} {
-                break
+        set round_swaps 0
+        foreach endpoint [path_endpoints $path_ends] {
+            set path_end [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+            if {$path_end eq ""} {
+                continue
             }
-            set setup_floor [expr {min([sta::worst_slack_scene $slow_scene max], $slack)}]
-            set setup_misses [sta::endpoint_violation_count max]
-            set best {}
-            set best_slack [expr {$slack + 0.05e-12}]
-            foreach inst $drivers {
-                set old [$inst getMaster]
-                foreach new [faster_flavours $old] {
-                    set to_slvt [string match *_ASAP7_75t_SL [$new getName]]
-                    if {$to_slvt && $slvt_cells >= $slvt_ceiling} {
-                        continue
-                    }
-                    replace_cell [$inst getName] [$new getName]
-                    set trial [setup_slack $endpoint]
-                    if {$trial > $best_slack
-                        && [sta::worst_slack_scene $slow_scene max] >= $setup_floor
-                        && [sta::endpoint_violation_count max] <= $setup_misses
-                        && [sta::worst_slack_scene $fast_scene min] >= $hold_floor_setup
-                        && [sta::max_slew_violation_count] <= $slew_ceiling} {
-                        set best [list $inst $new $to_slvt]
-                        set best_slack $trial
-                    }
-                    replace_cell [$inst getName] [$old getName]
+            # Each step tries every faster flavour of every cell on the
+            # endpoint's path and keeps the one swap that gains most, so that
+            # few cells change and hold loses little. Taking the cells nearest
+            # the endpoint first, in a trial on run drt-3's database, needed 3
+            # swaps for +3.25 ps where the stock repair needed 2 for +5.22 ps.
+            set drivers [path_drivers $path_end]
+            for {set step 0} {$step < [llength $drivers]} {incr step} {
+                set slack [setup_slack $endpoint]
+                if {$slack >= $margin_setup_sta} {
+                    break
                 }
+                set setup_floor [expr {min([sta::worst_slack_scene $slow_scene max], $slack)}]
+                set setup_misses [sta::endpoint_violation_count max]
+                set best {}
+                set best_slack [expr {$slack + 0.05e-12}]
+                foreach inst $drivers {
+                    set old [$inst getMaster]
+                    foreach new [faster_flavours $old] {
+                        set to_slvt [string match *_ASAP7_75t_SL [$new getName]]
+                        if {$to_slvt && $slvt_cells >= $slvt_ceiling} {
+                            continue
+                        }
+                        replace_cell [$inst getName] [$new getName]
+                        set trial [setup_slack $endpoint]
+                        if {$trial > $best_slack
+                            && [sta::worst_slack_scene $slow_scene max] >= $setup_floor
+                            && [sta::endpoint_violation_count max] <= $setup_misses
+                            && [sta::worst_slack_scene $fast_scene min] >= $hold_floor_setup
+                            && [sta::max_slew_violation_count] <= $slew_ceiling} {
+                            set best [list $inst $new $to_slvt]
+                            set best_slack $trial
+                        }
+                        replace_cell [$inst getName] [$old getName]
+                    }
+                }
+                if {$best eq {}} {
+                    break
+                }
+                lassign $best inst new to_slvt
+                replace_cell [$inst getName] [$new getName]
+                incr round_swaps
+                incr slvt_cells $to_slvt
             }
-            if {$best eq {}} {
-                break
-            }
-            lassign $best inst new to_slvt
-            replace_cell [$inst getName] [$new getName]
-            incr round_swaps
-            incr slvt_cells $to_slvt
+        }
+        puts "eco: $label setup round $round, [llength $path_ends] endpoints within the margin, $round_swaps flavour swaps"
+        incr setup_swaps $round_swaps
+        if {$round_swaps == 0} {
+            break
         }
     }
-    puts "eco: setup round $round, [llength $path_ends] endpoints within the margin, $round_swaps flavour swaps"
-    incr setup_swaps $round_swaps
-    if {$round_swaps == 0} {
-        break
-    }
+    return $setup_swaps
 }
+
+set setup_swaps [setup_swap_rounds first]
 
 set swapped 0
 dict for {name state} [cell_state $block] {
@@ -416,13 +464,16 @@ timing swapped
 # three pins (RSZ-0074, run eco-6). Slew is repaired before routing.
 
 # Larger cells need a placement and a detailed route. The repair is not
-# called without a miss: on its way out it destroys the wires of every net
-# on a swapped cell (runs eco-7 and eco-9).
+# called without a miss; on its way out it destroys the wires of every net
+# that the global router marked (runs eco-7 and eco-9), so the wires are
+# held aside while it runs.
 if {[sta::worst_slack_scene $slow_scene max] < $margin_setup_sta} {
     if {$setup_swaps > 0} {
         reread_parasitics
     }
+    set held_wires [hold_wires_aside $block]
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup -verbose
+    attach_held_wires $block $held_wires
 }
 timing sizing
 
@@ -432,49 +483,56 @@ timing sizing
 
 # A slower flavour of a cell on a short path keeps every wire, whereas one
 # hold buffer needs a placement and a detailed route that sweeps the whole
-# die (run route-3).
-set setup_floor [expr {min($setup_margin * 1e-12, [sta::worst_slack_scene $slow_scene max])}]
-set slew_ceiling [sta::max_slew_violation_count]
-set hold_swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-    set path_ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
-                       -endpoint_path_count 1 -slack_max $hold_margin]
-    if {[llength $path_ends] == 0} {
-        break
-    }
-    set round_swaps 0
-    foreach endpoint [path_endpoints $path_ends] {
-        set path_end [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
-        if {$path_end eq ""} {
-            continue
+# die (run route-3). Rounds of hold swaps on the worst endpoints; returns
+# the number of swaps.
+proc hold_swap_rounds {label} {
+    global slow_scene fast_scene setup_margin hold_margin margin_sta
+    set setup_floor [expr {min($setup_margin * 1e-12, [sta::worst_slack_scene $slow_scene max])}]
+    set slew_ceiling [sta::max_slew_violation_count]
+    set hold_swaps 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set path_ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+                           -endpoint_path_count 1 -slack_max $hold_margin]
+        if {[llength $path_ends] == 0} {
+            break
         }
-        # Cells next to the endpoint first: they serve the fewest other paths
-        foreach inst [path_drivers $path_end] {
-            set slack [hold_slack $endpoint]
-            if {$slack >= $margin_sta} {
-                break
+        set round_swaps 0
+        foreach endpoint [path_endpoints $path_ends] {
+            set path_end [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+            if {$path_end eq ""} {
+                continue
             }
-            set old [$inst getMaster]
-            foreach new [slower_flavours $old] {
-                set hold_floor [expr {min([sta::worst_slack_scene $fast_scene min], $slack)}]
-                replace_cell [$inst getName] [$new getName]
-                if {[hold_slack $endpoint] > $slack + 0.05e-12
-                    && [sta::worst_slack_scene $slow_scene max] >= $setup_floor
-                    && [sta::worst_slack_scene $fast_scene min] >= $hold_floor
-                    && [sta::max_slew_violation_count] <= $slew_ceiling} {
-                    incr round_swaps
+            # Cells next to the endpoint first: they serve the fewest other paths
+            foreach inst [path_drivers $path_end] {
+                set slack [hold_slack $endpoint]
+                if {$slack >= $margin_sta} {
                     break
                 }
-                replace_cell [$inst getName] [$old getName]
+                set old [$inst getMaster]
+                foreach new [slower_flavours $old] {
+                    set hold_floor [expr {min([sta::worst_slack_scene $fast_scene min], $slack)}]
+                    replace_cell [$inst getName] [$new getName]
+                    if {[hold_slack $endpoint] > $slack + 0.05e-12
+                        && [sta::worst_slack_scene $slow_scene max] >= $setup_floor
+                        && [sta::worst_slack_scene $fast_scene min] >= $hold_floor
+                        && [sta::max_slew_violation_count] <= $slew_ceiling} {
+                        incr round_swaps
+                        break
+                    }
+                    replace_cell [$inst getName] [$old getName]
+                }
             }
         }
+        puts "eco: $label hold round $round, [llength $path_ends] endpoints within the margin, $round_swaps flavour swaps"
+        incr hold_swaps $round_swaps
+        if {$round_swaps == 0} {
+            break
+        }
     }
-    puts "eco: hold round $round, [llength $path_ends] endpoints within the margin, $round_swaps flavour swaps"
-    incr hold_swaps $round_swaps
-    if {$round_swaps == 0} {
-        break
-    }
+    return $hold_swaps
 }
+
+set hold_swaps [hold_swap_rounds first]
 puts "eco: $hold_swaps cells on short paths given a slower flavour"
 
 # The swaps, for setup as for hold, leave their nets' estimates marked
@@ -486,10 +544,11 @@ if {$hold_swaps + $setup_swaps > 0} {
 timing holdvt
 
 # Buffers for what the swaps left. The repair is not called without a
-# miss: on its way out it destroys the wires of every net on a swapped cell
-# (run eco-7).
+# miss; the wires are held aside while it runs (runs eco-7 and eco-10).
 if {[sta::worst_slack_scene $fast_scene min] < $margin_sta} {
+    set held_wires [hold_wires_aside $block]
     repair_timing -hold -hold_margin $hold_margin -verbose
+    attach_held_wires $block $held_wires
 }
 timing hold
 
@@ -585,8 +644,13 @@ if {[llength $added] == 0 && [llength $resized] == 0 && $unwired_now == 0} {
     }
     puts "eco: [dict size $reroute] nets changed by the repair"
 
+    # The end of the incremental global route destroys the wires of every
+    # net that it marked, also of those on a cell that only changed flavour,
+    # so no net has its wire while it ends
+    set held_wires [hold_wires_aside $block]
     global_route -end_incremental \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    attach_held_wires $block $held_wires
 
     # Every changed net loses its wires, if the global route left any, and
     # every signal net without wires is routed again: the changed ones and
@@ -734,6 +798,36 @@ if {[dict size $reroute] == 0} {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# ----------------------------------------------------------------------------
+# Flavour swaps again after the route
+# ----------------------------------------------------------------------------
+
+# The nets routed again and the new cells change the delays that the swaps
+# were chosen on (run eco-10 ended at -4.43 ps of setup at SS after its
+# route), so the routed database is extracted and the swaps are repeated on
+# that extraction. Swaps keep every wire; the incremental global route is
+# opened for the global router's watch on the database and left open, as
+# on the path without routing.
+set routed_swaps 0
+if {[dict size $reroute] > 0} {
+    write_db $::env(RESULTS_DIR)/eco_routed.odb
+    extract $::env(RESULTS_DIR)/eco_routed.odb $::env(RESULTS_DIR)/eco_routed.spef
+    timing routed
+    if {[sta::worst_slack_scene $slow_scene max] < $margin_setup_sta
+        || [sta::worst_slack_scene $fast_scene min] < $margin_sta} {
+        set pins_routed [net_pins $block]
+        global_route -start_incremental
+        incr routed_swaps [setup_swap_rounds routed]
+        incr routed_swaps [hold_swap_rounds routed]
+        if {[net_pins $block] ne $pins_routed} {
+            utl::error FLW 963 "eco: the flavour swaps after the route changed connections"
+        }
+        puts "eco: $routed_swaps flavour swaps after the route"
+    }
+}
+
+incr swapped $routed_swaps
 
 # ----------------------------------------------------------------------------
 # Checks
