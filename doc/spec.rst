@@ -999,10 +999,13 @@ ECO, setup and hold        2 ps        ECO extraction against sign-off, 0.04
                                        and 0.44 ps (run route-3)
 =========================  ==========  =====================================
 
-On the routed database, hold is repaired first by giving cells on a short
-path a slower flavour of the same footprint, which keeps every wire.
-Buffers, which need a detailed route of the changed nets, are added only
-for what the swaps leave (run eco-7).
+On the routed database, setup is repaired first by giving cells on a long
+path a faster flavour of the same footprint, and hold by giving cells on a
+short path a slower one; both keep every wire (runs eco-7 and eco-9).
+Larger cells and buffers, which need a detailed route of the changed nets,
+are added only for what the swaps leave. Only the nets that they change
+are routed again, and the swaps are then repeated on the routed
+database's own extraction (run eco-11).
 
 6.2 Ports
 ---------

@@ -62,3 +62,6 @@ signoff-10,f1376a4,signoff,3.9,0,8.1,0,0,10346,"inside route-8: 27 passed, recor
 signoff-11,f1376a4,signoff --record,3.9,0,8.1,0,0,10346,"runs/signoff.csv renewed from route-8's database (wire, cell area, power, setup and hold figures); SIGNOFF PASS with record N/A"
 signoff-12,3bedae5,signoff,3.9,0,8.1,0,0,10346,"route-8's database on the renewed record: SIGNOFF PASS, 28 passed (record 20 of 20)"
 eco-10,e52cea4,eco (trial),-4.4,-4.4,11.0,,0,,"router first-pass report on drt-3's routed database: 892 of the 893 M1/M2 spacing violations touch one of 350 clock tree nets (tapered pieces held to the tree's non-default rule); with the rule taken off the nets that keep their wires: 3 nets routed clean (85, 6, 0); stage trial with 3 forced hold buffers: 76 nets routed clean in 18.5 min, but setup SS +3.93 before the route and -4.43 ps after it (swapped nets routed again); open"
+route-9,17831f4,make signoff (clean checkout),3.9,0,8.1,0,0,10346,"one make signoff from a clean checkout of 17831f4, 178 min, make exit 0: SIGNOFF PASS (signoff-13) and own checks 7 of 7; DR 19450 first pass, 6_final.def byte-identical to route-8's; ECO -4.58 to +3.93 ps SS by 2 swaps, nothing rerouted"
+signoff-13,17831f4,signoff,3.9,0,8.1,0,0,10346,"inside route-9: SIGNOFF PASS wcb: 28 passed on the renewed record; figures equal signoff-12's"
+eco-11,fd68819,eco (trial),3.9,0,10.9,,0,,"ECO stage on drt-3's routed database with 3 forced hold buffers (hold margin 9 ps): every wire held aside (detached) while a stock repair or the incremental route's end runs; 6 nets routed again for 76 (eco-10), 2 router passes (1, 0), 15.2 min; setup SS +3.93 before and +3.91 ps after the route (eco-10 -4.43); flavour swaps repeated after the route on its extraction (forced trial: +3.93 to +10.88 by 8 swaps); LVS alone passes on the trial's GDS"
