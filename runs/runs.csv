@@ -65,3 +65,5 @@ eco-10,e52cea4,eco (trial),-4.4,-4.4,11.0,,0,,"router first-pass report on drt-3
 route-9,17831f4,make signoff (clean checkout),3.9,0,8.1,0,0,10346,"one make signoff from a clean checkout of 17831f4, 178 min, make exit 0: SIGNOFF PASS (signoff-13) and own checks 7 of 7; DR 19450 first pass, 6_final.def byte-identical to route-8's; ECO -4.58 to +3.93 ps SS by 2 swaps, nothing rerouted"
 signoff-13,17831f4,signoff,3.9,0,8.1,0,0,10346,"inside route-9: SIGNOFF PASS wcb: 28 passed on the renewed record; figures equal signoff-12's"
 eco-11,fd68819,eco (trial),3.9,0,10.9,,0,,"ECO stage on drt-3's routed database with 3 forced hold buffers (hold margin 9 ps): every wire held aside (detached) while a stock repair or the incremental route's end runs; 6 nets routed again for 76 (eco-10), 2 router passes (1, 0), 15.2 min; setup SS +3.93 before and +3.91 ps after the route (eco-10 -4.43); flavour swaps repeated after the route on its extraction (forced trial: +3.93 to +10.88 by 8 swaps); LVS alone passes on the trial's GDS"
+route-10,fd68819,make signoff (from the ECO stage),3.9,0,8.1,0,0,10346,"make signoff at fd68819 in route-9's checkout, stages before the ECO stage kept (inputs unchanged), 47 min, make exit 0: ECO 2 flavour swaps, nothing rerouted; 6_final.def identical to route-9's; SIGNOFF PASS (signoff-14), own checks 7 of 7"
+signoff-14,fd68819,signoff,3.9,0,8.1,0,0,10346,"inside route-10: SIGNOFF PASS wcb: 28 passed; every report.json figure equals signoff-13's but the RTL simulation's time"

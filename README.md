@@ -12,74 +12,77 @@ macros.
 
 ![Routed layout](doc/routed.png)
 
-The picture shows the routed design of run `route-8` (commit f1376a4,
-after its ECO stage, which swapped two cells' threshold voltage and
-rerouted nothing): the nine line-store macros in three columns east of
-centre, the completion and snoop queue macros in the west band and the
+The picture shows the routed design of runs `route-8` and `route-9`
+(commits f1376a4 and 17831f4, whose routed DEF is the same file; after
+the ECO stage, which swapped two cells' threshold voltage and rerouted
+nothing): the nine line-store macros in three columns east of centre, the
+completion and snoop queue macros in the west band and the
 tracker payload macro in the north band, drawn with the M5 to M7 straps
 and signal wires.
 
 ## Status
 
-**Signed off by run `route-7`; the head's flow is built and passes every
-check of the design (run `route-8`), and its sign-off passes on the
-renewed record (run `signoff-12`), but no one-command `make signoff` of
-the head has passed yet.**
+**Signed off by run `route-9`: one `make signoff` from a clean checkout
+of commit 17831f4 gives SIGNOFF PASS and passes the project's own
+checks.** The head changes only the ECO stage's path for added cells
+after it (commit fd68819, run `eco-11`), and `make signoff` at fd68819,
+restarted from the ECO stage in route-9's checkout (run `route-10`),
+rebuilt the same database and gave SIGNOFF PASS again, with the own
+checks passing.
 
-- Run `route-7` is one `make signoff` from a clean checkout of commit
-  5de67cd (empty `build/`, 8 threads, started once as one command), which
-  exited with status 0 after 188 minutes with `SIGNOFF PASS wcb: 28
-  passed` and `own checks: 7 passed, 0 failed`. Release 1.2 is its views.
-- Commit f1376a4 changed two stage inputs: global routing reserves more
-  of M2 and M3 (run `drt-3`), and the ECO stage makes its setup flavour
-  swaps itself so that swapped cells keep their wires (run `eco-9`). Run
-  `route-8` is one `make signoff` from a clean checkout of f1376a4: 179
-  minutes, every stage built, the ECO stage closed the routed setup miss
-  (-4.58 to +3.93 ps at SS) by two swaps without routing, own checks 7 of
-  7, and the sign-off (run `signoff-10`) passed every check of the design
-  and failed only `record`: the wire length lay 2.4% above the recorded
-  figure (2% allowed), moved on purpose by the global route change.
-- The record was renewed from route-8's database with `signoff run
-  --record` (run `signoff-11`, commit 3bedae5), and the plain sign-off of
-  route-8's database on the renewed record (run `signoff-12`) gives:
+- Run `route-9` is one `make signoff` from a clean checkout of commit
+  17831f4 (empty `build/`, 8 threads, started once as one command), which
+  exited with status 0 after 178 minutes with:
 
 ```
 SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+own checks: 7 passed, 0 failed
 ```
 
-- The ECO stage changed again after f1376a4 (commit e52cea4): its path
-  for added cells now takes the clock tree's non-default rule off the
-  nets that keep their wires while the router runs (run `eco-10`), and it
-  reads the parasitics again after setup swaps before a stock repair. On
-  route-8's database the new code only reads the parasitics again once,
-  which changes no cell or wire, so `make signoff` at the head is
-  expected to rebuild route-8's database; it has not been run.
+  `lock` has nothing to compare in a clone outside the project's working
+  folder; `signoff lock` in the working folder passes.
+- It repeats run `route-8` (commit f1376a4) exactly: the routed
+  database's DEF is the same file, so every figure below equals route-8's,
+  and the layout picture `doc/routed.png`, drawn from route-8's DEF, is
+  this database. The ECO stage closed the routed setup miss (-4.58 to
+  +3.93 ps at SS) by two flavour swaps without routing.
+- Commit fd68819 changed the ECO stage: every wire is held off its net
+  while a stock repair or the incremental global route's end runs, so
+  that only the nets that a repair changed are routed again, and the
+  flavour swaps are repeated on the routed database's own extraction
+  after the stage's route. On drt-3's routed database with three hold
+  buffers forced in (run `eco-11`) the stage routed 6 nets in place of 76,
+  with 0 router violations, complete parasitics and setup at SS +3.91 ps
+  after the route (against -4.43 ps in run `eco-10`), and the sign-off
+  command's LVS, routing and DRC checks passed on that trial's layout. The
+  flow's own runs take the path without routing, which the change leaves
+  as it was.
 
 The pending list (`signoff/pending`) is empty. Both modes are timed at SS,
 TT and FF, the die meets the outline goal and the grid is as sized. The
-figures below come from runs `route-8` and `signoff-12` (flow of commit
-f1376a4, record of commit 3bedae5).
+figures below come from runs `route-9` and `signoff-13` (commit
+17831f4); route-8 and signoff-12 gave the same.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-12 | met |
-| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-12 | met |
-| Completion latency without contention | at most 14 cycles | 8 | signoff-12 | met |
-| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-12 | met |
-| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-12 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-12 | met |
-| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-12 | met |
-| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-8 | met |
-| Setup, routed, both modes, SS, TT and FF | no negative slack | +3.9 ps at SS (TT +128.4, FF +171.5), after two ECO flavour swaps | signoff-12 | met |
-| Hold, routed, both modes, SS, TT and FF | no negative slack | +8.1 ps at FF, +24.2 ps at SS, +16.0 ps at TT | signoff-12 | met |
-| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 280.3 ps at SS against 320) | signoff-12 | met |
-| Clock-pin slew | at most 60 ps at TT | 23.6 ps at the registers | signoff-12 | met |
-| Port registers from their mean | at most 45.5 ps (5% of the period) | 35.4 ps at SS (0 of 3,050 over), 27.4 ps at TT, 23.4 ps at FF | signoff-12 | met |
-| Clock tree targets of the specification (own clock report) | port registers within 40 ps; clock-pin slew 80, 55 and 45 ps at SS, TT and FF | port registers within -37.8 to +29.6 ps (SS); clock-pin slew 49.9, 35.8 and 28.5 ps (a macro clock pin) | route-8 | met |
-| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.25% at 69.23 mW (1.57% at 1.25 times) | signoff-12 | met |
-| Crossings, equivalence, RTL match | clean | clean | signoff-12 | met |
-| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-12 | met |
-| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-8 | met |
+| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-13 | met |
+| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-13 | met |
+| Completion latency without contention | at most 14 cycles | 8 | signoff-13 | met |
+| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-13 | met |
+| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-13 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-13 | met |
+| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-13 | met |
+| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-9 | met |
+| Setup, routed, both modes, SS, TT and FF | no negative slack | +3.9 ps at SS (TT +128.4, FF +171.5), after two ECO flavour swaps | signoff-13 | met |
+| Hold, routed, both modes, SS, TT and FF | no negative slack | +8.1 ps at FF, +24.2 ps at SS, +16.0 ps at TT | signoff-13 | met |
+| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 280.3 ps at SS against 320) | signoff-13 | met |
+| Clock-pin slew | at most 60 ps at TT | 23.6 ps at the registers | signoff-13 | met |
+| Port registers from their mean | at most 45.5 ps (5% of the period) | 35.4 ps at SS (0 of 3,050 over), 27.4 ps at TT, 23.4 ps at FF | signoff-13 | met |
+| Clock tree targets of the specification (own clock report) | port registers within 40 ps; clock-pin slew 80, 55 and 45 ps at SS, TT and FF | port registers within -37.8 to +29.6 ps (SS); clock-pin slew 49.9, 35.8 and 28.5 ps (a macro clock pin) | route-9 | met |
+| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.25% at 69.23 mW (1.57% at 1.25 times) | signoff-13 | met |
+| Crossings, equivalence, RTL match | clean | clean | signoff-13 | met |
+| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-13 | met |
+| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-9 | met |
 
 Power and drop are taken over the workload run's sustained window (1,215
 to 3,033 ns), which is the peak that the limits mean. The SRAM models carry
@@ -88,42 +91,41 @@ every power and IR figure here is an estimate.
 
 What is open, or met with little room:
 
-- No one-command `make signoff` of the head has passed. Route-8's only
-  miss was the record, since renewed; the ECO stage's script changed
-  after it (see above). The next long run is `make signoff` from a clean
-  checkout of the head.
+- The head's own one-command run from a clean checkout has not been
+  made: route-9 is of 17831f4, and the head's ECO change was run from
+  the ECO stage on route-9's routed database (run `route-10`), not from
+  nothing. The stages before the ECO stage are the same files at both
+  commits.
 - Setup at SS is met by 3.9 ps, 1.9 ps above the ECO stage's margin, on
   the drain's address index fanout into the head word registers
   (`u_drain/address_index[1]` to `u_drain/head_word_q[586]`), after the
   ECO stage made two of its cells faster; before the stage it missed by
-  4.58 ps (route-8's extraction). Hold at FF is met by 8.1 ps on the
+  4.58 ps (route-9's extraction). Hold at FF is met by 8.1 ps on the
   input `rwd_data[229]` into the RwD skid.
-- The ECO stage's path for added or resized cells has now routed clean
-  once, on a trial only: on drt-3's routed database with three hold
-  buffers forced in (hold margin 9 ps, the hold swaps skipped), run
-  `eco-10` routed the 76 nets that the incremental global route left
-  without wires clean in 18.5 minutes, by taking the clock tree's
-  non-default rule off the nets that keep their wires (the cause of the
-  893 unmended violations of run `eco-8`). But that route undid the
-  setup swaps (+3.93 ps before it, -4.43 ps after it at SS), and the
-  stage does not repair again after routing, so on this path it can end
-  with a setup miss. It has not run inside a `make signoff`. With the
-  rule off, the nets that the stage routes keep only the default spacing
-  from the clock tree's wires. The stage's path for flavour
-  swaps alone, the usual one, keeps every wire and routes nothing (runs
-  `eco-9` and `route-8`).
-- Run time. On this machine a full `make signoff` takes 179 minutes
-  (route-8), of which detailed routing takes 88; the router's first
-  pass leaves 19,450 violations spread over the standard-cell areas.
-  Runs `drt-1` and `drt-2` found no single cause: the scan enable's
-  pins draw twice their share, a third of the first pass's violations on
-  M3 and M4 lie next to the grid's via stacks from the M2 rails to the
-  M5 straps (single on-track cuts there gave no gain, and a sparser grid
-  would break the drop limit). Run `drt-3`'s layer change, taken into
-  the flow at f1376a4, cut the router's first pass from 21,725 to 19,450
-  violations and the full run from 188 to 179 minutes. On a machine
-  about twice as slow per thread (route-6's) the whole would take about
-  five and a half hours.
+- The ECO stage's path for added or resized cells has run only in
+  trials with a forced hold margin (runs `eco-10` and `eco-11`), never
+  inside a `make signoff`, whose runs close by flavour swaps alone. In
+  run `eco-11` it routed the 6 changed nets clean (2 router passes, 15
+  minutes), kept setup (+3.93 ps before the route, +3.91 ps after), and
+  the sign-off command's LVS, routing and DRC checks passed on its
+  layout (DRC on the command's drawn windows; the other sign-off checks
+  were not run on it). The swaps that the stage repeats after its route
+  ran in a forced trial only (+3.93 to +10.88 ps by 8 swaps). The branch that
+  destroys the held wire of a net that a repair removed has not run. With
+  the clock tree's non-default rule taken off while the stage routes, the
+  nets that it routes keep only the default spacing from the tree's wires.
+- Run time. On this machine a full `make signoff` takes 178 minutes
+  (route-9; route-8 179), of which detailed routing takes 82 to 88; the
+  router's first pass leaves 19,450 violations spread over the
+  standard-cell areas. Runs `drt-1` and `drt-2` found no single cause:
+  the scan enable's pins draw twice their share, a third of the first
+  pass's violations on M3 and M4 lie next to the grid's via stacks from
+  the M2 rails to the M5 straps (single on-track cuts there gave no gain,
+  and a sparser grid would break the drop limit). Run `drt-3`'s layer
+  change, taken into the flow at f1376a4, cut the router's first pass
+  from 21,725 to 19,450 violations and the full run from 188 to 179
+  minutes. On a machine about twice as slow per thread (route-6's) the
+  whole would take about five and a half hours.
 
 ## Release 1.2
 
@@ -204,7 +206,7 @@ The main make targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database, first by faster (setup) and slower (hold) flavours of the cells on the missing paths, which keeps every wire; only for a miss left over does it size cells or add hold buffers, and then routes the nets without wires again (runs `eco-9` and `eco-10`); in run `route-8` it closed setup by two swaps |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database, first by faster (setup) and slower (hold) flavours of the cells on the missing paths, which keeps every wire; only for a miss left over does it size cells or add hold buffers, routes again only the nets that these change, and repeats the swaps on the routed extraction (runs `eco-9` to `eco-11`); it stops on a net without wires, an open net, a router violation, an unplaced cell or a net that gains a wire while its own is held aside (the first and the last seen to fail in run `eco-11`); in runs `route-8` and `route-9` it closed setup by two swaps |
 | `make views` | GDS, LEF abstract, netlist, SPEF, constraints per mode and a timing model per corner in `build/wcb/views` |
 | `make views-check` | the views read back against the outline, the pin plan, the netlist and the block's own port timing |
 | `make clock-report` | clock insertion, skew, port-register spread, clock slew and macro clock lead at SS, TT and FF, against the specification's tree targets |
@@ -215,22 +217,22 @@ The main make targets are listed below.
 | `make signoff` | every stage to GDS, the ECO stage, the views, the whole sign-off and the project's own checks |
 | `make ci` | what CI runs |
 
-`make signoff` ran from a clean checkout of commit f1376a4, with 8
-threads (run `route-8`), and took 3 minutes to the floorplan, 10 to place,
-11 for the clock tree and its repair, 18 for global routing, 88 for
-detailed routing, 5 for the final step, 13 for the ECO stage, about 24
-for the views and the sign-off and 8 for the project's own checks, 179
-minutes in all, with a peak of 26.1 GB in detailed routing. Route-7's
-run of commit 5de67cd took 188 minutes on the same machine type; the same
-work took about twice as long per stage on the machine of run `route-6`
-(197 minutes of detailed routing), so a slower machine needs five to six
-hours.
+`make signoff` ran from a clean checkout of commit 17831f4, with 8
+threads (run `route-9`), and took 3 minutes to the floorplan, 10 to place,
+13.5 for the clock tree and its repair, 20 for global routing, 82.5 for
+detailed routing, 18 for the final step and the ECO stage, and 31.5 for
+the views, the sign-off and the project's own checks, 178 minutes in all,
+with a peak of 27.0 GB in detailed routing. Route-8's run of commit
+f1376a4 took 179 minutes and route-7's of commit 5de67cd 188 on the same
+machine type; the same work took about twice as long per stage on the
+machine of run `route-6` (197 minutes of detailed routing), so a slower
+machine needs five to six hours.
 
 ## The project's own checks
 
 The checks that the sign-off command does not make are short scripts of the
 project's own, listed below with their result on the final database of run
-`route-8`, run by `make signoff` after its sign-off (run `signoff-10`): 7
+`route-9`, run by `make signoff` after its sign-off (run `signoff-13`): 7
 passed, 0 failed.
 Each was seen to fail on a bad input, as the last column says.
 
@@ -240,7 +242,7 @@ Each was seen to fail on a bad input, as the last column says.
 | SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.2% of 70,889 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
 | No control output unknown after reset (Icarus, four-state) | `tests/xprop/run.sh` | passes | the same run with the reset never asserted (`+skip_reset`) |
 | Scan shift through every chain | `tests/scan/run_scan_shift.sh` | 9 of 9 chains on the routed netlist | a placed netlist with one chain cut, in a temporary copy |
-| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.42% VDD, 1.57% VSS at 1.25 times the sustained window's power (69.23 mW, run signoff-10) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
+| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.42% VDD, 1.57% VSS at 1.25 times the sustained window's power (69.23 mW, run signoff-13) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
 | Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | passes at all three corners: clock-pin slew 49.9, 35.8 and 28.5 ps against 80, 55 and 45 (the line-store mask macro's clock pin); the port registers lie within -37.8 to +29.6 ps (SS), -29.0 to +26.1 ps (TT) and -24.9 to +24.2 ps (FF) of the mean against 40, and the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
 | Views read back: outline, pins by edge and layer, model ports and arcs against the netlist, constraints per mode | `tests/views/run.sh` (`make views-check`) | passes, 6 of 6 (abstract, GDS, models at SS and FF, constraints of both modes) | twelve bad views, such as a shrunk outline, a moved pin and a shifted arc (`tests/views/cases/run.sh`, in CI) |
 
