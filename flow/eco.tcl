@@ -157,9 +157,11 @@ remove_fillers
 # others keep the guides of the routed database. Without it, the global
 # router's watch on the database stopped the first flavour swap (signal
 # 11 in addDirtyNet); started after the repair, it gave no guides to the
-# 42 new nets of the hold repair (run eco-6). Wires stay on their nets
-# throughout; the million violations of runs eco-5 and eco-6 came from
-# the extraction in the same session, not from wires held aside.
+# 42 new nets of the hold repair (run eco-6). The million violations of
+# runs eco-5 and eco-6 came from the extraction in the same session, not
+# from wires kept off their nets; the wires are taken off their nets only
+# while a stock repair or the incremental route's end runs (see
+# hold_wires_aside).
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
