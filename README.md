@@ -92,10 +92,13 @@ every power and IR figure here is an estimate.
 What is open, or met with little room:
 
 - The head's own one-command run from a clean checkout has not been
-  made: route-9 is of 17831f4, and the head's ECO change was run from
+  completed: route-9 is of 17831f4, and the head's ECO change was run from
   the ECO stage on route-9's routed database (run `route-10`), not from
   nothing. The stages before the ECO stage are the same files at both
-  commits.
+  commits. Run `route-11`, a `make signoff` from a clean checkout of
+  853f6af on a new, slower machine, repeated route-9's router counts at
+  every pass and had reached the final step after 5 h 12 min when the
+  files were last committed; its sign-off and own checks did not run.
 - Setup at SS is met by 3.9 ps, 1.9 ps above the ECO stage's margin, on
   the drain's address index fanout into the head word registers
   (`u_drain/address_index[1]` to `u_drain/head_word_q[586]`), after the
@@ -125,7 +128,10 @@ What is open, or met with little room:
   change, taken into the flow at f1376a4, cut the router's first pass
   from 21,725 to 19,450 violations and the full run from 188 to 179
   minutes. On a machine about twice as slow per thread (route-6's) the
-  whole would take about five and a half hours.
+  whole would take about five and a half hours. On the machine of run
+  `route-11` (Intel Xeon at 2.00 GHz) each stage took 2 to 2.9 times as
+  long: 5 h 12 min to the end of detailed routing (212 min of it), so the
+  whole run would take about seven hours there.
 
 ## Release 1.2
 
