@@ -196,6 +196,8 @@ module wcb_tb;
   int            next_ring_id = 1;
   bit [15:0]     next_tag = 16'h0100;
   int            lookups_done;
+  longint        lookup_taken_cycle;
+  longint        lookup_done_cycle;
   int            ring_queue_head_id;
   bit            core_pulse_busy;
   bit            ring_pulse_busy;
@@ -222,7 +224,7 @@ module wcb_tb;
   int            birsp_delay_max = 40;
 
   // Traffic generator
-  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_MIXED} gen_mode_t;
+  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_PARTIAL, GEN_MIXED} gen_mode_t;
   gen_mode_t     gen_mode = GEN_NONE;
   int            write_percent = 50;
   int            full_percent = 30;
@@ -234,6 +236,8 @@ module wcb_tb;
   int            hot_count = 16;
   bit [45:0]     hot_lines[$];
   snoop_record   recent_applied[$];
+  int            merge_percent = 0;
+  bit [45:0]     recent_lines[$];
 
   // Core reset tracking
   typedef enum int {CORE_POWER, CORE_RUN, CORE_ENTERING, CORE_IN_RESET} core_state_t;
@@ -312,6 +316,10 @@ module wcb_tb;
   // Core clock: monitors, checks and drivers
   // ==========================================================================
 
+  // A power-on is any overlap of the two reset pins. A ring reset inside the
+  // core's reset hold, with rst_n already high, is a ring reset alone.
+  always @(rst_n or ring_rst_n) if (!rst_n && !ring_rst_n) ring_overlap = 1;
+
   always @(posedge clk) begin
     cycle++;
     model.cycle = cycle;
@@ -333,9 +341,7 @@ module wcb_tb;
       core_fall_flag = 0;
       core_state = CORE_ENTERING;
       fall_cycle = cycle;
-      ring_overlap = 0;
     end
-    if ((core_state == CORE_ENTERING || core_state == CORE_IN_RESET) && !ring_rst_n) ring_overlap = 1;
     if (core_state == CORE_IN_RESET && birsp_ready) begin
       if (!rst_n) bench_fail("core left reset while rst_n is low");
       if (cycle - reset_seen_cycle < 32)
@@ -393,8 +399,12 @@ module wcb_tb;
         model.lookup_done(dram_lkp_done_id);
         lookup_id_busy[dram_lkp_done_id] = 0;
         lookups_done++;
+        lookup_done_cycle = cycle;
       end
-      if (dram_lkp_valid && dram_lkp_ready) model.lookup_accepted(dram_lkp_id, dram_lkp_addr, lookup_settle);
+      if (dram_lkp_valid && dram_lkp_ready) begin
+        model.lookup_accepted(dram_lkp_id, dram_lkp_addr, lookup_settle);
+        lookup_taken_cycle = cycle;
+      end
     end
     if (core_state == CORE_ENTERING) begin
       if (!birsp_ready) begin
@@ -539,6 +549,12 @@ module wcb_tb;
     end
   endfunction
 
+  function automatic bit [63:0] partial_enable();
+    bit [63:0] enable;
+    do enable = random_enable(); while (enable == '0 || enable == '1);
+    return enable;
+  endfunction
+
   // Data for a write that changes at least one byte of its line, so that the
   // scoreboard can tell every merge apart
   function automatic bit [511:0] write_data(bit [45:0] addr, bit [63:0] enable, bit writes_line);
@@ -648,6 +664,17 @@ module wcb_tb;
         if (rwd_queue.size() < 2) void'(send_write(fresh_line(), '1, 4'h1));
         if (snoop_queue.size() < 2) void'(send_snoop(fresh_line()));
       end
+      GEN_PARTIAL: begin
+        if (rwd_queue.size() < 2) begin
+          if (recent_lines.size() != 0 && random.chance(merge_percent)) begin
+            void'(send_write(recent_lines[random.below(recent_lines.size())], partial_enable()));
+          end else begin
+            recent_lines.push_back(fresh_line());
+            if (recent_lines.size() > 8) void'(recent_lines.pop_front());
+            void'(send_write(recent_lines[$], partial_enable()));
+          end
+        end
+      end
       GEN_MIXED: begin
         if (rwd_queue.size() < 2 && random.chance(write_percent)) begin
           bit [3:0] opcode = random.chance(bad_opcode_percent) ? bad_write_opcode() : (random.chance(50) ? 4'h1 : 4'h2);
@@ -724,8 +751,9 @@ module wcb_tb;
         bench_fail($sformatf("ring port active during ring reset: ring_in_ready %0d ring_out_valid %0d", ring_in_ready, ring_out_valid));
     end
 
-    if (ring_checking && ring_rst_n) begin
-      // Output side
+    // Output side. A packet that leaves after ring_rst_n falls, before the
+    // node's own reset takes effect, reaches the next node and is checked too.
+    if (ring_checking) begin
       if (prev_ring_out_valid && !prev_ring_out_ready && !ring_in_reset) begin
         if (!ring_out_valid) bench_fail("ring_out_valid withdrawn before ring_out_ready");
         else if (ring_out_data != prev_ring_out_data) bench_fail("ring_out_data changed while waiting for ring_out_ready");
@@ -751,7 +779,9 @@ module wcb_tb;
           ring_response_by_id[r.id] = got;
         end
       end
+    end
 
+    if (ring_checking && ring_rst_n) begin
       // Input side
       if (ring_in_valid && ring_in_ready) begin
         r = new();
@@ -970,6 +1000,7 @@ module wcb_tb;
 
   task automatic core_reset_pulse(realtime width);
     core_pulse_busy = 1;
+    ring_overlap = 0;
     rst_n = 1'b0;
     core_fall_flag = 1;
     core_event_count++;
@@ -1270,6 +1301,22 @@ module wcb_tb;
     finish_test();
   endtask
 
+  // Partial writes at full rate for 1000 cycles after 300 of warm-up. Merges
+  // go to the eight newest lines, well clear of the oldest-line drain.
+  task automatic partial_rate_window(int merges, output longint writes);
+    merge_percent = merges;
+    gen_mode = GEN_PARTIAL;
+    wait_cycles(300);
+    window_writes = 0;
+    window_flits = 0;
+    window_cycles = 0;
+    window_outstanding = 0;
+    in_window = 1;
+    while (window_cycles < 1000) @(negedge clk);
+    in_window = 0;
+    writes = window_writes;
+  endtask
+
   // 3. Partial writes, merging, and rows reused after whole lines
   task automatic test_partial();
     int         entries;
@@ -1279,7 +1326,22 @@ module wcb_tb;
     int         ids[$];
     int         id;
     int         drained;
+    longint     new_rate;
+    longint     mixed_rate;
     entries = model.combine_entries;
+
+    // Partial writes at full rate, default registers
+    partial_rate_window(0, new_rate);
+    partial_rate_window(50, mixed_rate);
+    gen_mode = GEN_NONE;
+    $display("NOTE partial writes in 1000 cycles: %0d to new lines, %0d with merges mixed in", new_rate, mixed_rate);
+    $display("FIGURE partial_writes_per_kcycle %0d", new_rate < mixed_rate ? new_rate : mixed_rate);
+    if (new_rate < 1000) bench_fail($sformatf("partial writes to new lines: %0d accepted in 1000 cycles, expected 1000", new_rate));
+    if (mixed_rate < 1000)
+      bench_fail($sformatf("partial writes mixed with merges: %0d accepted in 1000 cycles, expected 1000", mixed_rate));
+    wait_idle_ports();
+    flush_lines();
+
     drain_order_steps();
     set_register(REG_IDLE_TIMEOUT, 0);
 
@@ -1590,15 +1652,117 @@ module wcb_tb;
     flush_lines();
   endtask
 
+  // Tops the tracker up to 24 busy entries with snoops of fresh lines
+  task automatic fill_tracker(ref int held[$]);
+    int fresh[$];
+    for (int i = model.outstanding_snoops(); i < TRACKER_ENTRIES; i++) fresh.push_back(send_snoop(fresh_line(), 1));
+    foreach (fresh[i]) begin
+      wait_snoop_seen(fresh[i]);
+      held.push_back(fresh[i]);
+    end
+  endtask
+
+  // With the tracker full, a snoop of a line with no entry is taken in cycle a
+  // and waits at the port. A lookup of the line is taken in cycle t = a + gap.
+  // It must wait for that snoop's BIRsp and the write-back released by it when
+  // gap is 1 or more, and may or may not when the snoop comes in t or later.
+  task automatic lookup_behind_full_tracker(int gap, ref int held[$]);
+    bit [45:0] line = fresh_line();
+    int        s, w, done_before;
+    longint    a, t;
+    bit        waited;
+    fill_tracker(held);
+    wait_cycles(4);
+    a = cycle + 4;
+    t = a + gap;
+    done_before = lookups_done;
+    s = send_snoop(line, 1, a);
+    send_lookup(line, 1, t);
+    wait_cycles(60);
+    if (snoop_of(s).accept_cycle != a || lookup_taken_cycle != t)
+      bench_fail($sformatf("bench: snoop taken in cycle %0d for %0d, lookup in cycle %0d for %0d",
+                           snoop_of(s).accept_cycle, a, lookup_taken_cycle, t));
+    waited = lookups_done == done_before;
+    if (gap >= 1 && !waited)
+      bench_fail($sformatf("lookup taken in cycle %0d done in cycle %0d while the snoop of its line, taken in cycle %0d, waited for a tracker entry",
+                           t, lookup_done_cycle, a));
+
+    // One tracker entry freed, the snoop decided, the host's write-back held for it
+    answer(held.pop_front(), 3);
+    wait_snoop_seen(s);
+    w = send_write(line, sparse_enable(3));
+    wait_ndr(w);
+    wait_cycles(20);
+    if (gap >= 1 && waited && lookups_done != done_before)
+      bench_fail($sformatf("lookup taken in cycle %0d done in cycle %0d, before the BIRsp of the snoop of its line taken in cycle %0d",
+                           t, lookup_done_cycle, a));
+    answer(s, 3);
+    wait_lookups(done_before + 1, 100);
+    if (gap >= 1 && waited && !(write_of(w).dram_cycle >= 0 && write_of(w).dram_cycle < lookup_done_cycle))
+      bench_fail($sformatf("lookup done in cycle %0d, the write-back released by its snoop's BIRsp on the DRAM port in cycle %0d",
+                           lookup_done_cycle, write_of(w).dram_cycle));
+    if (gap <= 0 && waited) $display("NOTE lookup taken %0d cycles before the snoop of its line waited for it", -gap);
+    if (gap <= 0 && !waited) $display("NOTE lookup taken %0d cycles before the snoop of its line done first", -gap);
+    wait_dram(w, 40);
+  endtask
+
+  // Line under snoop S1 with a held write. A second snoop S2 of the line,
+  // taken in cycle a, waits for S1's BIRsp, and a lookup taken in a + 3 must
+  // wait for S2's BIRsp and the write-back that S2 releases.
+  task automatic lookup_behind_second_snoop();
+    bit [45:0] line = fresh_line();
+    int        s1, s2, w0, w1, w2, done_before;
+    longint    a, t;
+    bit        early;
+    w0 = send_write(line, sparse_enable(3));
+    wait_ndr(w0);
+    s1 = send_snoop(line, 1);
+    wait_snoop_seen(s1);
+    w1 = send_write(line, sparse_enable(3));
+    wait_ndr(w1);
+    wait_cycles(4);
+    a = cycle + 4;
+    t = a + 3;
+    done_before = lookups_done;
+    s2 = send_snoop(line, 1, a);
+    send_lookup(line, 1, t);
+    wait_cycles(40);
+    if (snoop_of(s2).accept_cycle != a || lookup_taken_cycle != t)
+      bench_fail($sformatf("bench: second snoop taken in cycle %0d for %0d, lookup in cycle %0d for %0d",
+                           snoop_of(s2).accept_cycle, a, lookup_taken_cycle, t));
+    answer(s1, 3);
+    wait_snoop_seen(s2);
+    w2 = send_write(line, sparse_enable(3));
+    wait_ndr(w2);
+    wait_cycles(40);
+    early = lookups_done != done_before;
+    if (early)
+      bench_fail($sformatf("lookup taken in cycle %0d done in cycle %0d, before the BIRsp of the second snoop of its line taken in cycle %0d",
+                           t, lookup_done_cycle, a));
+    answer(s2, 3);
+    wait_lookups(done_before + 1, 100);
+    if (!early && !(write_of(w2).dram_cycle >= 0 && write_of(w2).dram_cycle < lookup_done_cycle))
+      bench_fail($sformatf("lookup done in cycle %0d, the write-back released by the second snoop's BIRsp on the DRAM port in cycle %0d",
+                           lookup_done_cycle, write_of(w2).dram_cycle));
+    wait_dram(w2, 40);
+  endtask
+
   // 4. Snoops against open, draining and held lines
   task automatic test_snoop();
     bit [45:0] line;
     int        w1, w2, w3, s1, s2, id;
     longint    t;
     int        snoop_ids[$];
+    int        held[$];
     bit [45:0] sweep_lines[$];
     set_register(REG_IDLE_TIMEOUT, 0);
     auto_birsp = 0;
+
+    // Lookups behind snoops of their lines that wait at the snoop port
+    lookup_behind_full_tracker(3, held);
+    for (int gap = 1; gap >= -1; gap--) lookup_behind_full_tracker(gap, held);
+    foreach (held[i]) answer(held[i], 3);
+    lookup_behind_second_snoop();
 
     // Open line: its write drains ahead of the BISnp
     line = fresh_line();
@@ -2170,11 +2334,101 @@ module wcb_tb;
     answer(s2, 3);
     wait_dram(w1, 40);
     set_register(REG_CONTROL, 0);
+
+    // Ring reset alone inside the hold of a core reset alone
+    epoch_across_reset_hold(1.0, 3.0, 12.0);
+    epoch_across_reset_hold(5.0, 18.0, 17.0);
+    epoch_across_reset_hold(2.2, 9.5, 14.5);
+    epoch_across_reset_hold(3.6, 14.3, 12.7);
+    epoch_across_reset_hold(1.5, 6.8, 16.2);
+    ring_reset_request_sweep();
+
     auto_birsp = 1;
     gen_mode = GEN_MIXED;
     wait_cycles(500);
     gen_mode = GEN_NONE;
     finish_test();
+  endtask
+
+  // Power-on, 24 BISnps left unanswered, then a core reset alone and, while
+  // the core still holds its ports in reset, a ring reset alone. The pins
+  // never overlap, so the epoch counts the core reset, and every BIRsp from
+  // before it must be dropped.
+  task automatic epoch_across_reset_hold(realtime core_width, realtime delay, realtime ring_width);
+    bit [11:0] old_tags[$];
+    bit [45:0] lines[$];
+    int        ids[$];
+    int        birsps[$];
+    int        w, done_before, reused, applied, result;
+    bit [31:0] data;
+    string     trial;
+    trial = $sformatf("rst_n low %0.1f ns, ring_rst_n low %0.1f ns from %0.1f ns after rst_n rose", core_width, ring_width, delay);
+
+    // Power-on
+    fork
+      core_reset_pulse(100.0);
+      ring_reset_pulse(60.0);
+    join
+    wait_recovered();
+    for (int i = 0; i < TRACKER_ENTRIES; i++) ids.push_back(send_snoop(fresh_line(), 1));
+    foreach (ids[i]) begin
+      wait_snoop_seen(ids[i]);
+      old_tags.push_back(snoop_of(ids[i]).bitag);
+    end
+    wait_cycles(10);
+
+    // Core reset alone, then a ring reset alone inside its hold
+    core_reset_pulse(core_width);
+    #(delay);
+    if (rwd_ready || snp_ready || dram_lkp_ready) bench_fail("bench: core ready before the ring reset");
+    ring_reset_pulse(ring_width);
+    wait_recovered();
+    if (model.epoch != 2'd1) bench_fail("bench: model epoch is not 1 after power-on and a core reset alone");
+
+    // New BISnps, a write held under one of them and a lookup of its line
+    ids.delete();
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      lines.push_back(fresh_line());
+      ids.push_back(send_snoop(lines[i], 1));
+    end
+    reused = 0;
+    foreach (ids[i]) begin
+      wait_snoop_seen(ids[i]);
+      foreach (old_tags[k]) if (snoop_of(ids[i]).bitag == old_tags[k]) reused++;
+    end
+    if (reused != 0)
+      bench_fail($sformatf("%s: %0d of %0d new BISnps carry the BITag of a BISnp from before the core reset", trial, reused, TRACKER_ENTRIES));
+    w = send_write(lines[0], sparse_enable(4));
+    wait_ndr(w);
+    done_before = lookups_done;
+    send_lookup(lines[0], 8);
+    wait_cycles(10);
+
+    // BIRsps of the BISnps from before the core reset
+    foreach (old_tags[i]) birsps.push_back(send_birsp(old_tags[i], 4'(i % 3), cycle + 2 + i));
+    applied = 0;
+    foreach (birsps[i]) begin
+      wait_birsp(birsps[i], result);
+      if (result == 1) applied++;
+    end
+    if (applied != 0) bench_fail($sformatf("%s: %0d of %0d BIRsps from before the core reset applied", trial, applied, TRACKER_ENTRIES));
+    wait_cycles(60);
+    if (write_of(w).dram_cycle >= 0)
+      bench_fail($sformatf("%s: held write reached DRAM in cycle %0d with only BIRsps from before the core reset sent", trial, write_of(w).dram_cycle));
+    if (lookups_done != done_before)
+      bench_fail($sformatf("%s: lookup of a line under snoop done in cycle %0d with only BIRsps from before the core reset sent", trial, lookup_done_cycle));
+    quiet = 1;
+    get_register(REG_EPOCH, data);
+    $display("NOTE %s: EPOCH %0d, %0d of %0d old BIRsps applied", trial, data, applied, TRACKER_ENTRIES);
+    if (data != 1) bench_fail($sformatf("%s: EPOCH reads %0d, expected 1", trial, data));
+    get_register(REG_BIRSP_DROPPED, data);
+    if (data != TRACKER_ENTRIES) bench_fail($sformatf("%s: BIRSP_DROPPED reads %0d, expected %0d", trial, data, TRACKER_ENTRIES));
+    quiet = 0;
+
+    // Every new BISnp answered
+    answer_all_outstanding();
+    wait_lookups(done_before + 1, 300);
+    wait_dram(w, 300);
   endtask
 
   // 8. Backpressure with lookups
@@ -2370,7 +2624,108 @@ module wcb_tb;
     set_register(REG_CONTROL, 0);
     set_register(REG_IDLE_TIMEOUT, 64);
     auto_birsp = 1;
+
+    // Ring resets alone that meet accesses of this node
+    ring_reset_response_sweep();
     finish_test();
+  endtask
+
+  // Waits for the node to take a request of its own, and returns on that edge
+  task automatic wait_ring_taken(bit [47:0] packet);
+    int waited = 0;
+    do begin
+      @(posedge ring_clk);
+      if (++waited > 500) begin
+        bench_fail("ring request not accepted");
+        return;
+      end
+    end while (!(ring_in_valid && ring_in_ready && ring_in_data == packet));
+  endtask
+
+  // A ring reset alone that falls delay after the node takes a request of its
+  // own. The monitor checks any response that still leaves, so a response
+  // that is sent must carry the register's value and the right error flag.
+  task automatic ring_reset_after_take(bit [1:0] kind, bit [6:0] addr, bit [31:0] value, realtime delay, realtime width,
+                                       output bit answered);
+    ring_item_t item;
+    item.id = next_ring_id++;
+    item.packet = ring_packet(NODE, kind, 1'b0, addr, value);
+    ring_queue.push_back(item);
+    wait_ring_taken(item.packet);
+    #(delay);
+    ring_reset_pulse(width);
+    answered = ring_response_by_id.exists(item.id);
+  endtask
+
+  // Reads of ID, IDLE_TIMEOUT and an unmapped address, and a write to the
+  // read-only ID, each cut by a ring reset that falls 15 to 25 ns after the
+  // node takes it and lasts 12 to 20 ns
+  task automatic ring_reset_response_sweep();
+    bit [1:0]  kinds[4] = '{KIND_READ, KIND_READ, KIND_READ, KIND_WRITE};
+    bit [6:0]  addrs[4] = '{REG_ID, REG_IDLE_TIMEOUT, 7'h07, REG_ID};
+    int        answered_count = 0;
+    bit        answered;
+    realtime   delay;
+    realtime   width;
+    for (int trial = 0; trial < 160; trial++) begin
+      delay = 15.0 + 0.0625 * ((trial * 37) % 160);
+      width = 12.0 + 0.5 * (trial % 17);
+      ring_reset_after_take(kinds[trial % 4], addrs[trial % 4], 32'h0000_5A5A, delay, width, answered);
+      if (answered) answered_count++;
+    end
+    $display("NOTE ring resets after a request was taken: %0d of 160 requests answered", answered_count);
+  endtask
+
+  // A ring write of 0x15 to HIGH_WATER, and a ring reset that falls delay
+  // after the node raises its request to the core, one ring_clk cycle after
+  // taking the write. The write may or may not be performed, and no other
+  // register may change.
+  //
+  // In silicon the core can sample the request while the node clears the
+  // packet, and take a mix of old and cleared address and data bits. A
+  // zero-delay simulation samples every bit on the same side of the edge,
+  // so this sweep cannot show that hazard. It checks what the ports show.
+  task automatic ring_reset_after_raise(realtime delay, realtime width, output bit answered, output bit performed);
+    ring_item_t item;
+    bit [31:0]  data;
+    bit [31:0]  timeout;
+    bit [31:0]  mark;
+    get_register(REG_IDLE_TIMEOUT, timeout);
+    get_register(REG_HIGH_WATER, mark);
+    item.id = next_ring_id++;
+    item.packet = ring_packet(NODE, KIND_WRITE, 1'b0, REG_HIGH_WATER, 32'h15);
+    ring_queue.push_back(item);
+    wait_ring_taken(item.packet);
+    @(posedge ring_clk);
+    #(delay);
+    ring_reset_pulse(width);
+    answered = ring_response_by_id.exists(item.id);
+    if (!answered) model.mark_unknown(REG_HIGH_WATER);
+    get_register(REG_CONTROL, data);
+    if (data != 0)
+      bench_fail($sformatf("CONTROL reads %08h after a ring reset %0.1f ns into a write of HIGH_WATER", data, delay));
+    get_register(REG_IDLE_TIMEOUT, data);
+    if (data != timeout)
+      bench_fail($sformatf("IDLE_TIMEOUT reads %0d, was %0d, after a ring reset %0.1f ns into a write of HIGH_WATER", data, timeout, delay));
+    get_register(REG_HIGH_WATER, data);
+    if (data != mark && data != 32'h15)
+      bench_fail($sformatf("HIGH_WATER reads %0d after a ring reset %0.1f ns into its write of 21, was %0d", data, delay, mark));
+    performed = data == 32'h15;
+    set_register(REG_HIGH_WATER, mark);
+  endtask
+
+  task automatic ring_reset_request_sweep();
+    int  answered_count = 0;
+    int  performed_count = 0;
+    bit  answered;
+    bit  performed;
+    for (int trial = 0; trial < 40; trial++) begin
+      ring_reset_after_raise(0.5 + 0.2 * ((trial * 13) % 41), 11.0 + 0.5 * trial, answered, performed);
+      if (answered) answered_count++;
+      if (performed) performed_count++;
+    end
+    $display("NOTE ring resets after a write request was raised: %0d of 40 writes answered, %0d performed",
+             answered_count, performed_count);
   endtask
 
   task automatic finish_quiet();
