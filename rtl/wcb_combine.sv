@@ -39,6 +39,9 @@ module wcb_combine #(
   output logic [COMBINE_ENTRIES-1:0] candidate_whole,
   output logic [COMBINE_ENTRIES-1:0] candidate_idle,
   output logic [COMBINE_ENTRIES-1:0] candidate_oldest,
+  output logic [COMBINE_ENTRIES-1:0] candidate_following,
+  output logic [COMBINE_ENTRIES-1:0] candidate_third,
+  output logic                       oldest_moved,
   output logic [COMBINE_ENTRIES-1:0] candidate_flush,
   input  logic                       pick_valid,
   input  logic [5:0]                 pick_index,
@@ -78,6 +81,8 @@ module wcb_combine #(
   logic [Entries-1:0]       snoop_hit;
   logic [Entries-1:0]       merge_hit;
   logic [Entries-1:0]       head_match;
+  logic [Entries-1:0]       following_match;
+  logic [Entries-1:0]       third_match;
   logic [Entries-1:0]       tail_hit;
   logic [Entries-1:0]       snoop_tail_hit;
 
@@ -102,6 +107,10 @@ module wcb_combine #(
   logic [6:0]               allocate_sequence;
   logic [6:0]               oldest_sequence_q;
   logic [6:0]               oldest_sequence_next;
+  logic [6:0]               following_sequence_q;
+  logic [6:0]               third_sequence_q;
+  logic                     oldest_moved_q;
+  logic                     drain_oldest;
   logic [6:0]               window;
   logic [6:0]               window_next;
   logic                     window_full_q;
@@ -111,6 +120,7 @@ module wcb_combine #(
   logic                     starved_pre_q;
   logic                     starved;
   logic [5:0]               live_count_q;
+  logic [5:0]               live_count_next;
   logic                     above_high_water;
   logic                     timeout_enabled;
   logic [9:0]               time_q;
@@ -194,6 +204,12 @@ module wcb_combine #(
   // count takes the allocation of the last cycle from a flop. The full flag
   // is a flop set at a window of 126, one short of the limit, so that this
   // cycle's allocation need not reach it.
+  //
+  // The drain registers its candidates, so the two lines that follow the
+  // oldest one are offered beside it. The drain takes the next one in the
+  // cycle after the pointer moves, or when the oldest line was picked by
+  // another class in the last cycle. Without them the oldest line drains
+  // every other cycle.
   assign new_open             = new_valid & ~new_held_q;
   assign allocate_sequence    = allocate_sequence_q + 7'(new_open);
   assign window               = allocate_sequence - oldest_sequence_q;
@@ -206,31 +222,45 @@ module wcb_combine #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      allocate_sequence_q <= 7'd0;
-      oldest_sequence_q   <= 7'd0;
-      window_full_q       <= 1'b0;
+      allocate_sequence_q  <= 7'd0;
+      oldest_sequence_q    <= 7'd0;
+      following_sequence_q <= 7'd1;
+      third_sequence_q     <= 7'd2;
+      oldest_moved_q       <= 1'b0;
+      window_full_q        <= 1'b0;
     end else begin
-      allocate_sequence_q <= allocate_sequence;
-      oldest_sequence_q   <= oldest_sequence_next;
-      window_full_q       <= window_next >= 7'd126;
+      allocate_sequence_q  <= allocate_sequence;
+      oldest_sequence_q    <= oldest_sequence_next;
+      following_sequence_q <= oldest_advance ? oldest_sequence_q + 7'd2 : oldest_sequence_q + 7'd1;
+      third_sequence_q     <= oldest_advance ? oldest_sequence_q + 7'd3 : oldest_sequence_q + 7'd2;
+      oldest_moved_q       <= oldest_advance;
+      window_full_q        <= window_next >= 7'd126;
     end
   end
+
+  assign oldest_moved = oldest_moved_q;
+  assign drain_oldest = above_high_water | aged | starved;
 
   // --------------------------------------------------------------------------
   // Occupancy
   // --------------------------------------------------------------------------
 
-  // Counted from the registered allocation and acceptance, one cycle behind
+  // The register counts from the registered allocation and acceptance, one
+  // cycle behind. The high-water compare takes this cycle's count, because
+  // a chosen line frees its entry only six cycles later and every cycle of
+  // delay lets one more line in while a burst of new lines arrives.
+  assign live_count_next = live_count_q + 6'(new_valid) - 6'(accept_valid);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       live_count_q <= 6'd0;
     end else begin
-      live_count_q <= live_count_q + 6'(new_valid) - 6'(accept_valid);
+      live_count_q <= live_count_next;
     end
   end
 
   assign live_count       = live_count_q;
-  assign above_high_water = live_count_q > high_water;
+  assign above_high_water = live_count_next > high_water;
   assign timeout_enabled  = idle_timeout != 10'd0;
 
   // --------------------------------------------------------------------------
@@ -442,14 +472,18 @@ module wcb_combine #(
     end
 
     // Drain candidates by class
-    assign head_match[i] = open & ~pick_onehot[i] & (sequence_q == oldest_sequence_q);
-    assign eligible      = ~entry_older_valid & ~picked_q & ~pick_onehot[i];
+    assign head_match[i]      = open & ~pick_onehot[i] & (sequence_q == oldest_sequence_q);
+    assign following_match[i] = open & ~pick_onehot[i] & (sequence_q == following_sequence_q);
+    assign third_match[i]     = open & ~pick_onehot[i] & (sequence_q == third_sequence_q);
+    assign eligible           = ~entry_older_valid & ~picked_q & ~pick_onehot[i];
 
-    assign candidate_marked[i] = visible & draining_q & eligible;
-    assign candidate_whole[i]  = open & whole & eligible;
-    assign candidate_idle[i]   = open & expired & timeout_enabled & eligible;
-    assign candidate_oldest[i] = head_match[i] & (above_high_water | aged | starved) & eligible;
-    assign candidate_flush[i]  = open & control_flush & eligible;
+    assign candidate_marked[i]    = visible & draining_q & eligible;
+    assign candidate_whole[i]     = open & whole & eligible;
+    assign candidate_idle[i]      = open & expired & timeout_enabled & eligible;
+    assign candidate_oldest[i]    = head_match[i] & drain_oldest & eligible;
+    assign candidate_following[i] = following_match[i] & drain_oldest & eligible;
+    assign candidate_third[i]     = third_match[i] & drain_oldest & eligible;
+    assign candidate_flush[i]     = open & control_flush & eligible;
 
     // Views for the shared logic
     assign live[i]        = entry_live;

@@ -14,6 +14,9 @@ module wcb_drain #(
   input  logic [COMBINE_ENTRIES-1:0] candidate_whole,
   input  logic [COMBINE_ENTRIES-1:0] candidate_idle,
   input  logic [COMBINE_ENTRIES-1:0] candidate_oldest,
+  input  logic [COMBINE_ENTRIES-1:0] candidate_following,
+  input  logic [COMBINE_ENTRIES-1:0] candidate_third,
+  input  logic                       oldest_moved,
   input  logic [COMBINE_ENTRIES-1:0] candidate_flush,
   output logic                       pick_valid,
   output logic [5:0]                 pick_index,
@@ -62,6 +65,11 @@ module wcb_drain #(
   logic [Entries-1:0] whole_q;
   logic [Entries-1:0] idle_q;
   logic [Entries-1:0] oldest_q;
+  logic [Entries-1:0] following_q;
+  logic [Entries-1:0] third_q;
+  logic [Entries-1:0] oldest_head;
+  logic [Entries-1:0] oldest_next;
+  logic               head_taken;
   logic [Entries-1:0] flush_q;
   logic [Entries-1:0] pick_onehot_q;
   logic [Entries-1:0] accept_onehot_q;
@@ -131,27 +139,37 @@ module wcb_drain #(
   // --------------------------------------------------------------------------
 
   // The candidates are registered to keep the choice short. An entry picked
-  // in the previous cycle is still a candidate here and is masked off.
+  // in the previous cycle is still a candidate here and is masked off. Once
+  // the oldest pointer has moved, the line that followed the oldest one in
+  // the last cycle is the oldest. An oldest line picked in the last cycle,
+  // by any class, has closed, so the line after it is offered instead.
   always_ff @(posedge clk) begin
     if (reset) begin
-      marked_q <= '0;
-      whole_q  <= '0;
-      idle_q   <= '0;
-      oldest_q <= '0;
-      flush_q  <= '0;
+      marked_q    <= '0;
+      whole_q     <= '0;
+      idle_q      <= '0;
+      oldest_q    <= '0;
+      following_q <= '0;
+      third_q     <= '0;
+      flush_q     <= '0;
     end else begin
-      marked_q <= candidate_marked;
-      whole_q  <= candidate_whole;
-      idle_q   <= candidate_idle;
-      oldest_q <= candidate_oldest;
-      flush_q  <= candidate_flush;
+      marked_q    <= candidate_marked;
+      whole_q     <= candidate_whole;
+      idle_q      <= candidate_idle;
+      oldest_q    <= candidate_oldest;
+      following_q <= candidate_following;
+      third_q     <= candidate_third;
+      flush_q     <= candidate_flush;
     end
   end
 
   assign marked = marked_q & ~pick_onehot_q;
   assign whole  = whole_q & ~pick_onehot_q;
   assign idle   = idle_q & ~pick_onehot_q;
-  assign oldest = oldest_q & ~pick_onehot_q;
+  assign oldest_head = oldest_moved ? following_q : oldest_q;
+  assign oldest_next = oldest_moved ? third_q : following_q;
+  assign head_taken  = |(oldest_head & pick_onehot_q);
+  assign oldest      = (head_taken ? oldest_next : oldest_head) & ~pick_onehot_q;
   assign flush  = flush_q & ~pick_onehot_q;
 
   assign any_marked = |marked;

@@ -8,6 +8,7 @@ module wcb_regs #(
   input  logic        clk,
   input  logic        reset_sync,
   input  logic        ring_reset_sync,
+  input  logic        ring_node_reset,
   input  logic        ring_sees_core_reset,
   input  logic        scan_mode,
 
@@ -57,7 +58,6 @@ module wcb_regs #(
   logic       core_reset_next;
   logic [4:0] hold_count_q;
   logic       hold_done;
-  logic       core_in_reset;
   logic       reset_ending;
   logic [1:0] epoch_q;
   logic       ring_reset_seen_q;
@@ -104,22 +104,21 @@ module wcb_regs #(
     core_reset_q <= core_reset_next;
   end
 
-  // Epoch. An overlap of the two resets is taken as a power-on, so it clears
-  // the epoch, and a core reset without one counts at its end.
-  assign core_in_reset = reset_sync || core_reset_q;
-  assign reset_ending  = core_reset_q && !core_reset_next;
+  // Epoch. An overlap of the two reset pins is taken as a power-on, so it
+  // clears the epoch, and a core reset without one counts at its end. The
+  // overlap is taken only while the synchronized rst_n is asserted, because
+  // a ring reset alone during the hold that follows is no overlap.
+  assign reset_ending = core_reset_q && !core_reset_next;
 
   always_ff @(posedge clk) begin
-    if (reset_ending) begin
-      ring_reset_seen_q <= 1'b0;
-      if (ring_reset_sync) begin
-        epoch_q <= '0;
-      end else if (!ring_reset_seen_q) begin
-        epoch_q <= epoch_q + 2'd1;
-      end
-    end else if (core_in_reset && ring_reset_sync) begin
+    if (reset_sync && ring_reset_sync) begin
       ring_reset_seen_q <= 1'b1;
       epoch_q           <= '0;
+    end else if (reset_ending) begin
+      ring_reset_seen_q <= 1'b0;
+      if (!ring_reset_seen_q) begin
+        epoch_q <= epoch_q + 2'd1;
+      end
     end
   end
 
@@ -130,6 +129,8 @@ module wcb_regs #(
   // Ring access
   // ==========================================================================
 
+  logic        node_reset_seen;
+  logic        handshake_reset;
   logic        request_seen;
   logic        request_armed_q;
   logic        ack_q;
@@ -148,15 +149,31 @@ module wcb_regs #(
   logic [31:0] counter_q [EVENTS];
   logic [EVENTS-1:0] event_q;
 
-  // The handshake flops are reset by the ring reset only. A request still
-  // high from before a core reset is seen and ignored, and an acknowledge
-  // raised before it stays with its data until the request falls.
+  // The handshake flops are reset by the ring reset only, and they take it
+  // from the ring node's own reset, so that this side enters reset after
+  // the node has dropped its request and leaves it after the node. A request
+  // is then never served while the node clears its packet, and a response
+  // is never loaded from cleared data. A request still high from before a
+  // core reset is seen and ignored, and an acknowledge raised before it
+  // stays with its data until the request falls.
+  wcb_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_node_reset_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .in    (ring_node_reset),
+    .out   (node_reset_seen)
+  );
+
+  assign handshake_reset = scan_mode ? ring_reset_sync : node_reset_seen;
+
   wcb_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk),
-    .reset (ring_reset_sync),
+    .reset (handshake_reset),
     .in    (ring_request),
     .out   (request_seen)
   );
@@ -208,7 +225,7 @@ module wcb_regs #(
   assign access_error = !address_hit || (ring_write && !address_writable);
 
   always_ff @(posedge clk) begin
-    if (ring_reset_sync) begin
+    if (handshake_reset) begin
       ack_q <= 1'b0;
     end else if (service) begin
       ack_q <= 1'b1;
@@ -218,7 +235,7 @@ module wcb_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (ring_reset_sync) begin
+    if (handshake_reset) begin
       rdata_q <= '0;
       error_q <= 1'b0;
     end else if (service) begin

@@ -19,6 +19,13 @@ module wcb_snoop_ingress #(
   output logic [3:0]                      head_opcode,
   input  logic                            head_pop,
 
+  // Lookup compare
+  input  logic                            lookup_compare,
+  input  logic [3:0]                      lookup_slot,
+  input  logic [45:0]                     lookup_addr,
+  output logic [3:0]                      head_lookup,
+  output logic [3:0]                      lookup_waiting,
+
   output logic                            event_snoop
 );
 
@@ -35,6 +42,11 @@ module wcb_snoop_ingress #(
   logic        head_valid_next;
   logic        skid_valid_next;
   logic        event_snoop_q;
+  logic [3:0]  head_lookup_q;
+  logic [3:0]  skid_lookup_q;
+  logic        head_lookup_hit;
+  logic        skid_lookup_hit;
+  logic [3:0]  skid_lookup;
 
   // Inputs pass only the load multiplexer before their flops, because of
   // the port's long external delay
@@ -98,6 +110,30 @@ module wcb_snoop_ingress #(
       .out  (head_addr_copy[k])
     );
   end
+
+  // --------------------------------------------------------------------------
+  // Lookups
+  // --------------------------------------------------------------------------
+
+  // A lookup also waits for the snoops of its line that wait here. Their
+  // bits move with the snoop and pass to its tracker entry when it is
+  // decided, including the bit set in the decision cycle.
+  assign head_lookup_hit = lookup_compare & head_valid_q & (head_word_q[49:4] == lookup_addr);
+  assign skid_lookup_hit = lookup_compare & skid_valid_q & (skid_word_q[49:4] == lookup_addr);
+  assign head_lookup     = head_lookup_q | ({4{head_lookup_hit}} & lookup_slot);
+  assign skid_lookup     = skid_lookup_q | ({4{skid_lookup_hit}} & lookup_slot);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_lookup_q <= 4'd0;
+      skid_lookup_q <= 4'd0;
+    end else begin
+      head_lookup_q <= head_open ? ({4{skid_valid_q}} & skid_lookup) : head_lookup;
+      skid_lookup_q <= {4{skid_valid_q & ~head_open}} & skid_lookup;
+    end
+  end
+
+  assign lookup_waiting = head_lookup_q | skid_lookup_q;
 
   // --------------------------------------------------------------------------
   // Outputs

@@ -29,6 +29,7 @@ module wcb_tracker #(
   // Decisions
   input  logic                    allocate,
   input  logic                    snoop_drain_wait,
+  input  logic [3:0]              snoop_lookup,
   input  logic                    release_valid,
   input  logic [4:0]              release_index,
   output logic [3:0]              release_lookup,
@@ -59,6 +60,7 @@ module wcb_tracker #(
   logic              new_valid_q;
   logic [23:0]       new_onehot_q;
   logic              new_drain_wait_q;
+  logic [3:0]        new_lookup_q;
   logic [23:0][4:0]  next_generation;
   logic [23:0]       birsp_entry_match;
   logic [23:0]       free_onehot;
@@ -108,6 +110,7 @@ module wcb_tracker #(
   always_ff @(posedge clk) begin
     new_onehot_q     <= free_onehot;
     new_drain_wait_q <= snoop_drain_wait;
+    new_lookup_q     <= snoop_lookup;
   end
 
   // --------------------------------------------------------------------------
@@ -139,6 +142,7 @@ module wcb_tracker #(
     logic        sent_hit;
     logic        tail_accepted;
     logic        lookup_hit;
+    logic [3:0]  entry_lookup;
 
     assign is_new           = new_valid_q & new_onehot_q[t];
     assign entry_busy       = busy_q | is_new;
@@ -147,6 +151,7 @@ module wcb_tracker #(
     assign release_hit      = release_valid & (release_index == 5'(t));
     assign sent_hit         = bisnp_sent & (bisnp_sent_index == 5'(t));
     assign tail_accepted    = accept_valid & (accept_index == drain_index_q);
+    assign entry_lookup     = lookup_q | ({4{is_new}} & new_lookup_q);
 
     // Compares
     assign write_hit[t] = entry_busy & (tag_q == write_addr[Group]);
@@ -181,7 +186,7 @@ module wcb_tracker #(
         busy_q       <= entry_busy;
         sent_q       <= ~is_new & (sent_q | sent_hit);
         generation_q <= is_new ? next_generation[t] : generation_q;
-        lookup_q     <= lookup_q | ({4{lookup_compare & lookup_hit}} & lookup_slot);
+        lookup_q     <= entry_lookup | ({4{lookup_compare & lookup_hit}} & lookup_slot);
       end
     end
 
@@ -205,7 +210,7 @@ module wcb_tracker #(
     assign busy[t]             = entry_busy;
     assign next_generation[t]  = generation_q + 5'd1;
     assign entry_drain_busy[t] = entry_drain_wait;
-    assign lookup_bits[t]      = lookup_q;
+    assign lookup_bits[t]      = entry_lookup;
   end
 
   // --------------------------------------------------------------------------
