@@ -111,6 +111,15 @@ to     = ["u_core_reset_sync.stage1_q", "u_ring_reset_core_sync.stage1_q", "u_ri
 modes  = ["func"]
 reason = "reset pins, each synchronized in its own domain before use"
 
+# The core side of the register handshake takes the ring reset from the ring
+# node's synchronized reset, so that it enters and leaves reset after the node
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_reset_sync.stage2_q"]
+to     = ["u_regs.u_node_reset_sync.stage1_q"]
+modes  = ["func"]
+reason = "ring node's reset, synchronized again in clk to reset the core side of the handshake after the node"
+
 # Handshake and reset views between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
@@ -123,10 +132,10 @@ reason = "four-phase request and acknowledge, and the core reset seen by the rin
 scheme = "qualified"
 from   = ["u_ring_node.ring_out_data"]
 to     = ["u_regs.ring_rdata", "u_regs.ring_error", "u_regs.idle_timeout", "u_regs.high_water", "u_regs.control_flush"]
-reason = "ring request address and write data, used by the core only after the synchronized request"
+reason = "ring request address and write data, loaded by the node before it raises its request and held until it has seen the acknowledge; the core side uses them only after the synchronized request, and its handshake is reset only after the node's, so it never serves a request while the node reloads or clears its packet"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.ring_rdata", "u_regs.ring_error"]
 to     = ["u_ring_node.ring_out_data"]
-reason = "read data and error flag, loaded by the ring node only after the synchronized acknowledge"
+reason = "read data and error flag, loaded by the core with its acknowledge and held until it serves the next request, and loaded by the ring node only after the synchronized acknowledge; the core side is reset only after the node, which then takes no response"
