@@ -403,9 +403,11 @@ otherwise stays in the block.
 2. The line is written whole, that is, a single write with all 64 byte
    enables set was allocated or merged into its entry. Partial writes that
    together enable every byte do not count.
-3. ``IDLE_TIMEOUT`` cycles (not zero) have passed since its last write. The
-   timeout is taken when the line is written, so a new value applies to
-   lines written after the change.
+3. ``IDLE_TIMEOUT`` is not zero, and the number of cycles that it held at
+   the line's last write has passed since that write, so a new value applies
+   to lines written after the change. While it is zero no line drains by
+   this rule, and a line last written while it was zero counts as idle
+   1,024 cycles after that write.
 4. It is the oldest open line, and the live entries exceed ``HIGH_WATER``,
    or a write waits for a free entry, or 95 lines have been opened after it
    while it stayed open.
@@ -455,15 +457,18 @@ exactly.
 
 Without contention, the beat carrying a write's NDR is accepted at most 14
 cycles after the write's RwD transfer. Without contention means that the
-completion and snoop queues are empty when the write is accepted,
-``flit_ready`` is high throughout and no snoop is pending.
+completion and snoop queues are empty when the write is accepted, no
+earlier write waits for a combine entry, a combine entry can be allocated to
+the write or its line has an entry that takes the merge, ``flit_ready`` is
+high throughout and no snoop is pending.
 
 With ``flit_ready`` and ``dram_ready`` high, the block accepts one RwD per
-cycle and, under load, sends one flit every four cycles. Once a flit has
-started, its beats leave in consecutive cycles while ``flit_ready`` is high,
-and ``flit_valid`` stays high until the beat with ``flit_last`` is
-accepted. A flit starts as soon as a message is eligible and is sent partly
-filled rather than held back.
+cycle while a combine entry can be allocated and, under load, sends one flit
+every four cycles. Once a flit has started, its beats leave in consecutive
+cycles while ``flit_ready`` is high, and ``flit_valid`` stays high until the
+beat with ``flit_last`` is accepted. A flit starts as soon as a message is
+eligible and is sent partly filled rather than held back. Every flit carries
+at least one message.
 
 
 6. Lookup port
@@ -495,9 +500,10 @@ Let t be the cycle of a lookup's transfer. The block behaves as below.
    complete in the same cycle as others can wait a few cycles for its pulse.
    Lookups complete in any order.
 4. Every write whose NDR beat was accepted on the flit port before cycle t
-   has been accepted on the DRAM port before the done pulse. A write or a
-   snoop whose transfer takes place in cycle t or later may or may not be
-   waited for. The order is free.
+   has been accepted on the DRAM port before the done pulse. A write whose
+   NDR beat is accepted in cycle t or later, and a snoop whose transfer
+   takes place in cycle t or later, may or may not be waited for. The order
+   is free.
 5. A lookup of a line under snoop completes only after that snoop's applied
    BIRsp and after the entry that the BIRsp releases has been accepted on
    the DRAM port. This is how the coherence engine learns that a snoop has
@@ -564,8 +570,8 @@ The node handles packets as below.
    register, is answered with the error flag set. The write is not performed
    and the read data is zero.
 5. While the node sees the core in reset, a request for this node is
-   answered at once with the error flag set, with read data zero and the
-   write not performed.
+   answered two ``ring_clk`` cycles after the node takes it, with the error
+   flag set, read data zero and the write not performed.
 6. With the core running and ``ring_out_ready`` high, a request for this node
    is answered within 16 ring_clk cycles of its acceptance.
 
@@ -586,7 +592,8 @@ Addr     Name                 Access  Reset                   Meaning
 0x00     ``ID``               RO      ``32'h5743_4201``       Block identity and version
 0x01     ``CONTROL``          RW      0                       Bit 0 flush, drain every open line while set
 0x02     ``IDLE_TIMEOUT``     RW      64                      Bits [9:0], cycles since a line's last write
-                                                              before it drains, 0 disables the timeout
+                                                              before it drains (section 4.9), 0 stops the
+                                                              timeout of every line while it is set
 0x03     ``HIGH_WATER``       RW      ``COMBINE_ENTRIES-8``   Bits [5:0], live entries above which the
                                                               oldest open line drains
 0x04     ``STATUS``           RO      ``32'h0003_0000``       Occupancy (section 7.4)
@@ -618,10 +625,12 @@ Bits         Field
 ===========  ==============================================================
 [5:0]        Live combine entries
 [12:8]       Busy tracker entries
-[16]         Completion queue empty
-[17]         Snoop queue empty
+[16]         Completion queue empty, set when the packer has taken every NDR
+[17]         Snoop queue empty, set when the packer has taken every BISnp
 [18]         At least one lookup slot busy
 ===========  ==============================================================
+
+An NDR or BISnp in a beat not yet accepted on the flit port counts as taken.
 
 
 8. Resets
@@ -658,6 +667,9 @@ What each reset does is given below.
 |                                          | power-on (section 10).                                   |
 +------------------------------------------+----------------------------------------------------------+
 
+A domain enters reset at most four cycles of its clock after its reset pin
+falls, and a transfer into the block in those cycles is lost with the reset.
+
 8.2 Timing
 ----------
 
@@ -670,6 +682,11 @@ rise at least 32 and at most 40 ``clk`` periods after ``rst_n`` rises. A
 transfer in the first cycle in which a ready output is high is accepted
 normally. A flit started after the reset is whole and its sequence number
 is 0.
+
+A pulse on ``rst_n`` that falls within 30 ``clk`` periods after the previous
+rise extends the core reset under way and is not counted again in the epoch.
+A later pulse can start a new core reset, which is counted, even before the
+ready outputs have risen.
 
 A ring access for this node that meets a core reset is answered either
 normally, with read data from before the reset, or with the error flag,
@@ -774,8 +791,10 @@ The cases of a lookup of line X, taken in cycle t, are listed below.
 | Write to X whose NDR beat was accepted   | Waited for                                               |
 | before cycle t                           |                                                          |
 +------------------------------------------+----------------------------------------------------------+
-| Write or snoop to X accepted in cycle t  | Order free                                               |
-| or later                                 |                                                          |
+| Write to X whose NDR beat is accepted in | Order free                                               |
+| cycle t or later                         |                                                          |
++------------------------------------------+----------------------------------------------------------+
+| Snoop to X accepted in cycle t or later  | Order free                                               |
 +------------------------------------------+----------------------------------------------------------+
 | Entry of X accepted on the DRAM port in  | Counts as accepted                                       |
 | cycle t+1 or earlier                     |                                                          |
@@ -801,7 +820,8 @@ working.
 | places)                                  | buffer is full.                                          |
 +------------------------------------------+----------------------------------------------------------+
 | No free combine entry                    | Writes that need a new entry wait, and the oldest open   |
-|                                          | line drains (section 4.9). Merges go on.                 |
+|                                          | line drains (section 4.9). Merges go on, each taking two |
+|                                          | cycles of the write port.                                |
 +------------------------------------------+----------------------------------------------------------+
 | Tracker (24 busy entries)                | Snoops wait, and ``snp_ready`` falls when the skid       |
 |                                          | buffer is full.                                          |
@@ -836,7 +856,7 @@ The cases of ring packets are listed below.
 +------------------------------------------+----------------------------------------------------------+
 | Several packets in a row                 | Leave in arrival order                                   |
 +------------------------------------------+----------------------------------------------------------+
-| Request for this node with the core in   | Error response at once                                   |
+| Request for this node with the core in   | Error response (section 7.2)                             |
 | reset                                    |                                                          |
 +------------------------------------------+----------------------------------------------------------+
 | Request for this node that meets a core  | Normal or error response, section 8.2                    |

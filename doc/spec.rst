@@ -358,8 +358,8 @@ Priority  Entries
 1         Marked by a snoop, by a lookup or by a BIRsp release
 2         Written whole, that is, a single write with all 64 byte enables
           set was allocated or merged into the entry (one flag per entry)
-3         Idle for ``IDLE_TIMEOUT`` cycles since their last write, with the
-          deadline taken at the write
+3         Idle for the ``IDLE_TIMEOUT`` value held at their last write
+          (1,024 cycles if it was 0), while ``IDLE_TIMEOUT`` is not zero
 4         The oldest ``OPEN`` entry, while the live entries exceed
           ``HIGH_WATER``, while a write waits for a free entry, or once 95
           later ``OPEN`` entries have been allocated
@@ -481,8 +481,10 @@ contention, against the limit of 14 cycles.
 
 The ring node forwards every packet that is not a request for its own node
 (``ring_node_id``, a static strap, so both instances share one netlist). It
-answers its own requests with a response packet in their place, one
-``ring_clk`` cycle after it takes them. A register access crosses to the
+answers its own requests in their place, two ``ring_clk`` cycles after it
+takes them while it sees the core in reset, and otherwise once the core has
+acknowledged the access or the node has seen the core in reset. A register
+access crosses to the
 core by a four-phase request and acknowledge handshake. The request and the
 acknowledge pass two-flop synchronizers (``wcb_sync``), and the address,
 data and result are held stable while they are sampled.
