@@ -407,10 +407,14 @@ otherwise stays in the block.
    the line's last write has passed since that write, so a new value applies
    to lines written after the change. While it is zero no line drains by
    this rule, and a line last written while it was zero counts as idle
-   1,024 cycles after that write.
+   1,024 cycles after that write. With ``dram_ready`` high and no drain
+   of a higher priority waiting, the line is accepted at most
+   ``IDLE_TIMEOUT``\ +7 cycles after its last write's transfer.
 4. It is the oldest open line, and the live entries exceed ``HIGH_WATER``,
    or a write waits for a free entry, or 95 lines have been opened after it
-   while it stayed open.
+   while it stayed open. Up to five more of the oldest open lines can drain
+   than the excess, because a chosen line stays live until DRAM accepts
+   it.
 5. ``CONTROL`` bit 0 (flush) is set.
 
 
@@ -488,12 +492,13 @@ holds back only its own access.
 
 Let t be the cycle of a lookup's transfer. The block behaves as below.
 
-1. In cycle t+1 the block compares the line with every live combine entry
-   and every busy tracker entry. The lookup waits for those of its line.
+1. In cycle t+1 the block compares the line with every live combine
+   entry, every busy tracker entry and every snoop that waits in the snoop
+   port. The lookup waits for those of its line.
 2. The lookup is complete when each of its combine entries has been accepted
-   on the DRAM port, and when each of its tracker entries has had its BIRsp
-   applied and the entry released by that BIRsp, if any, has been accepted
-   on the DRAM port.
+   on the DRAM port, and when each of its snoops, decided or still waiting,
+   has had its BIRsp applied and the entry released by that BIRsp, if any,
+   has been accepted on the DRAM port.
 3. The block then pulses ``dram_lkp_done`` for one cycle with the lookup's
    id on ``dram_lkp_done_id``. With nothing to wait for, the pulse is in
    cycle t+3. At most one lookup completes per cycle, and a lookup that is
@@ -663,8 +668,10 @@ What each reset does is given below.
 |                                          | not be performed, and no response is sent for it.        |
 +------------------------------------------+----------------------------------------------------------+
 | Both together                            | Everything is cleared and the epoch is 0. Any overlap of |
-|                                          | the two resets counts as both together, that is, as a    |
-|                                          | power-on (section 10).                                   |
+|                                          | the two reset pins (``rst_n`` and ``ring_rst_n`` both    |
+|                                          | low) counts as both together, that is, as a power-on     |
+|                                          | (section 10). An overlap of at least 1 ns is seen for    |
+|                                          | certain, and a shorter one can be taken either way.      |
 +------------------------------------------+----------------------------------------------------------+
 
 A domain enters reset at most four cycles of its clock after its reset pin
@@ -793,6 +800,9 @@ The cases of a lookup of line X, taken in cycle t, are listed below.
 +------------------------------------------+----------------------------------------------------------+
 | Write to X whose NDR beat is accepted in | Order free                                               |
 | cycle t or later                         |                                                          |
++------------------------------------------+----------------------------------------------------------+
+| Snoop to X accepted before cycle t and   | Done after its applied BIRsp and after the released      |
+| still waiting in the snoop port          | entry, if any, is accepted on the DRAM port              |
 +------------------------------------------+----------------------------------------------------------+
 | Snoop to X accepted in cycle t or later  | Order free                                               |
 +------------------------------------------+----------------------------------------------------------+

@@ -130,7 +130,8 @@ the port stalls.
 | Lookup       | t                | Transfer into a free slot, address and id      |
 |              |                  | registered                                     |
 |              +------------------+------------------------------------------------+
-|              | t+1              | Compare with every combine and tracker tag,    |
+|              | t+1              | Compare with every combine and tracker tag and |
+|              |                  | with the snoops waiting in the snoop port,     |
 |              |                  | lookup bits set                                |
 |              +------------------+------------------------------------------------+
 |              | t+3 or later     | Done pulse, one cycle after no entry carries   |
@@ -187,7 +188,8 @@ specification.
 - A BISnp's hold follows the youngest entry that its snoop marked, and can
   last one cycle longer if that entry is accepted in the snoop's decision
   cycle.
-- A lookup sees only the writes and snoops decided before its compare cycle.
+- A lookup sees the writes decided before its compare cycle and every snoop
+  that has reached the snoop port's head or skid register by then.
 - The live and busy counts of STATUS lag the state by one cycle.
 
 2.3 Decision stage
@@ -370,8 +372,21 @@ Because a waiting write starts a drain, writes keep moving even with
 ``HIGH_WATER`` at or above ``COMBINE_ENTRIES`` and ``IDLE_TIMEOUT`` at 0.
 Open entries carry a 7-bit allocation sequence number, and the oldest
 ``OPEN`` entry is the one whose number equals the oldest pointer. The
-pointer skips one closed number per cycle. A write that needs a new ``OPEN``
-entry stalls while 127 numbers are outstanding, so numbers never alias.
+pointer moves on by one number per cycle once the oldest entry has been
+chosen or has closed. Every allocation stalls while 126 numbers are
+outstanding, so numbers never alias.
+
+The candidates are registered before the choice, so the entries that hold
+the two numbers after the oldest pointer are registered beside the oldest
+entry. The choice takes the next of them in the cycle after the pointer
+moves, and in a cycle in which the oldest entry was chosen by another
+priority in the cycle before. The oldest entries therefore drain one per
+cycle, which matches a write per cycle to new lines. The high-water compare
+takes the live count of the current cycle, including the allocation and
+the DRAM acceptance of the cycle before. A chosen entry stays live until
+DRAM accepts it, so up to five more of the oldest entries drain than the
+live count's excess over ``HIGH_WATER``. With the default ``HIGH_WATER`` a
+run of new lines at one per cycle leaves at least one entry free.
 
 An entry chosen to drain takes no further merges. Its read is issued no
 earlier than the cycle after its last write has reached the macros, which is
@@ -394,27 +409,33 @@ below.
 
 1. In cycle t a lookup is accepted into a free slot, and its address and id
    are registered.
-2. In cycle t+1 the address is compared with every combine tag and every
-   tracker tag. Every live combine entry (``OPEN``, ``HELD`` or
-   ``DRAINING``) and every busy tracker entry of the line gets the slot's
-   lookup bit. ``OPEN`` entries with a lookup bit become ``DRAINING`` with
+2. In cycle t+1 the address is compared with every combine tag, every
+   tracker tag and the snoops in the snoop port's head and skid registers.
+   Every live combine entry (``OPEN``, ``HELD`` or ``DRAINING``), every busy
+   tracker entry and every waiting snoop of the line gets the slot's lookup
+   bit. ``OPEN`` entries with a lookup bit become ``DRAINING`` with
    priority 1, and ``HELD`` entries keep their state until their BIRsp.
-3. A combine entry's lookup bits clear when DRAM accepts it. A tracker
-   entry's lookup bits pass to the ``HELD`` entry that its BIRsp releases
-   and clear as the tracker entry is freed.
-4. A slot is done in the cycle after no combine or tracker entry carries its
-   bit. ``dram_lkp_done`` then pulses, from a flop, with the slot's id, and
+3. A combine entry's lookup bits clear when DRAM accepts it. A waiting
+   snoop's bits move with it from the skid to the head register and pass to
+   the tracker entry that it allocates when it is decided, including a bit
+   set in its decision cycle. A tracker entry's lookup bits pass to the
+   ``HELD`` entry that its BIRsp releases and clear as the tracker entry is
+   freed.
+4. A slot is done in the cycle after no combine entry, tracker entry or
+   waiting snoop carries its bit. ``dram_lkp_done`` then pulses, from a flop, with the slot's id, and
    the slot is free again. At most one slot completes per cycle, and the
    others wait. With no match the pulse is in cycle t+3.
 
 A lookup of a line under snoop therefore waits for that snoop's applied
 BIRsp and for the entry that the BIRsp releases, including a write-back
-that arrived after the compare. The coherence engine learns from this that
-a snoop has completed, so no separate completion output is needed. Entries
-allocated after the compare are not waited for otherwise.
+that arrived after the compare. The same holds for a snoop of the line that
+was transferred before the lookup and still waits in the snoop port, behind
+a full tracker or an earlier snoop of its line. The coherence engine learns
+from this that a snoop has completed, so no separate completion output is
+needed. Entries allocated after the compare are not waited for otherwise.
 
-The comparators sit beside the tags they compare, in ``wcb_combine`` and
-``wcb_tracker``, so that the 46 address bits travel to them rather than the
+The comparators sit beside the tags they compare, in ``wcb_combine``,
+``wcb_tracker`` and ``wcb_snoop_ingress``, so that the 46 address bits travel to them rather than the
 tags to the east band. ``STATUS`` shows a lookup pending while any slot is
 busy.
 
@@ -484,19 +505,26 @@ The ring node forwards every packet that is not a request for its own node
 answers its own requests in their place, two ``ring_clk`` cycles after it
 takes them while it sees the core in reset, and otherwise once the core has
 acknowledged the access or the node has seen the core in reset. A register
-access crosses to the
-core by a four-phase request and acknowledge handshake. The request and the
-acknowledge pass two-flop synchronizers (``wcb_sync``), and the address,
-data and result are held stable while they are sampled.
+access crosses to the core by a four-phase request and acknowledge
+handshake. The request and the acknowledge pass two-flop synchronizers
+(``wcb_sync``). The node loads its packet (address, write flag and data)
+before it raises the request and holds it until it has seen the
+acknowledge. The core loads the read data and error flag with its
+acknowledge and holds them until it serves the next request.
 
 The core-side request synchronizer and the acknowledge, read data and error
-flops are reset by the ring reset synchronized into ``clk``, never by the
-core reset. An acknowledge raised before a core reset therefore stays with
-its data until the request falls, and the acknowledge follows the request
+flops are reset by the ring reset, never by the core reset. They take it
+from the node's own synchronized reset, through a second two-flop
+synchronizer into ``clk``. This side of the handshake therefore enters
+reset only after the node has dropped its request and cleared its packet,
+and leaves it only after the node, so the core never serves a request
+whose packet is being cleared and the node never loads a response from
+cleared flops. An acknowledge raised before a core reset stays with its
+data until the request falls, and the acknowledge follows the request
 whether or not the core is in reset. When the node sees the acknowledge and
-the core reset in the same cycle, it takes the acknowledge. While the ring side sees the
-core in reset, the node answers its own requests at once with the error flag
-and keeps forwarding other packets. After its reset the core ignores a
+the core reset in the same cycle, it takes the acknowledge. While the ring
+side sees the core in reset, the node answers its own requests with the
+error flag and keeps forwarding other packets. After its reset the core ignores a
 request until it has seen it low once. After a ring reset the node takes no
 packet for 4 ``ring_clk`` cycles, until its synchronizers show the core as
 it is.
@@ -507,7 +535,10 @@ it is.
 Each reset pin passes a two-flop synchronizer (``wcb_reset_sync``) in its own
 domain, and all logic behind it uses synchronous reset, because the ASAP7
 scan flops have no asynchronous reset. ``ring_rst_n`` is also synchronized
-into ``clk``, for the epoch and for the ring crossing flops of section 2.12.
+into ``clk``, for the epoch and for the acknowledge synchronizer below, and
+the ring node's synchronized reset passes a second synchronizer into ``clk``
+for the handshake flops of section 2.12. In test mode every one of them
+takes its pin directly.
 
 The internal core reset ``core_reset`` is a flop in ``wcb_regs``. It is set
 while the synchronized ``rst_n`` is low. It is cleared only when the
@@ -526,10 +557,15 @@ or the synchronized ``rst_n`` as their reset, so every ready and valid
 output is low from the first cycle of a core reset.
 
 The BITag epoch is a 2-bit register in the core domain. A core reset alone
-does not clear it. It is cleared while both resets are asserted together,
-which is taken as a power-on, and it counts up by one at the end of a core
-reset during which the ring reset was never asserted. One flop records
-whether it was. The epoch is therefore 0 after power-on, whichever reset is
+does not clear it. It is cleared in every cycle in which the synchronized
+``rst_n`` and the synchronized ``ring_rst_n`` are both asserted, which is
+taken as a power-on, and one flop records that this happened. At the end of
+a core reset the epoch counts up by one unless that flop is set, and the
+flop is cleared. A ring reset alone during the hold that follows the
+synchronized ``rst_n``, or while the core waits for the ring's acknowledge,
+is therefore no overlap and leaves the epoch to count. Both pins pass
+identical synchronizers in ``clk``, so an overlap of the pins of at least
+1 ns is always seen. The epoch is 0 after power-on, whichever reset is
 released first. The core uses its value directly, so no capture is needed.
 
 While its domain is in reset, no port accepts a transfer. What each reset
@@ -794,11 +830,13 @@ Signal                         Direction         Method
 Address, write flag, data      ring_clk to clk   held stable while requested
 ``ring_ack``                   clk to ring_clk   ``wcb_sync``
 Read data, error flag          clk to ring_clk   held stable while acknowledged
+Ring node's reset              ring_clk to clk   ``wcb_sync``, reset value 1
 =============================  ================  ============================
 
-On the ``clk`` side, the synchronizers of ``core_in_reset`` and
-``ring_request`` and the flops of ``ring_ack``, read data and error flag are
-reset by the ring reset only (section 2.12).
+On the ``clk`` side, the synchronizer of ``core_in_reset`` is reset by the
+synchronized ``ring_rst_n``. The synchronizer of ``ring_request`` and the
+flops of ``ring_ack``, read data and error flag are reset by the ring node's
+synchronized reset, after the node (section 2.12).
 
 Every path between the two clocks is held to a data path delay of at most
 909 ps. The held address, data and result therefore settle at their
@@ -1205,6 +1243,8 @@ Macro power                               2 mW each at full activity
                                           (estimate)
 Write throughput (workload run)           at least 1,000 writes per 1,000
                                           cycles
+Partial-write throughput (partial run,    at least 1,000 writes per 1,000
+new lines, and new lines with merges)     cycles in each window
 Flit throughput (workload run)            at least 250 flits per 1,000 cycles
 Completion latency (no contention)        at most 14 cycles
 Cell count ceiling                        100,000
