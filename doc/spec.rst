@@ -627,7 +627,7 @@ learns that a snoop has completed. The lookup port answers it (section 2.9).
 
 The models check the earlier form of the lookup port, one lookup at a time
 against the combine tags only. The four lookup slots, the compare against
-the tracker tags, data bytes, the flit format, the register ring,
+the tracker tags and the waiting snoops, data bytes, the flit format, the register ring,
 throughput and latency are left to the testbench.
 
 
