@@ -1701,8 +1701,8 @@ module wcb_tb;
     if (gap >= 1 && waited && !(write_of(w).dram_cycle >= 0 && write_of(w).dram_cycle < lookup_done_cycle))
       bench_fail($sformatf("lookup done in cycle %0d, the write-back released by its snoop's BIRsp on the DRAM port in cycle %0d",
                            lookup_done_cycle, write_of(w).dram_cycle));
-    if (gap <= 0 && waited) $display("NOTE lookup taken %0d cycles before the snoop of its line waited for it", -gap);
-    if (gap <= 0 && !waited) $display("NOTE lookup taken %0d cycles before the snoop of its line done first", -gap);
+    if (gap <= 0 && waited) $display("NOTE lookup in cycle t, snoop of its line in t+%0d: the lookup waited for the snoop", -gap);
+    if (gap <= 0 && !waited) $display("NOTE lookup in cycle t, snoop of its line in t+%0d: the lookup was done first", -gap);
     wait_dram(w, 40);
   endtask
 
