@@ -176,6 +176,7 @@ module wcb #(
   logic [COMBINE_ENTRIES-1:0] candidate_oldest;
   logic [COMBINE_ENTRIES-1:0] candidate_following;
   logic [COMBINE_ENTRIES-1:0] candidate_third;
+  logic [COMBINE_ENTRIES-1:0] candidate_open;
   logic                       oldest_moved;
   logic [COMBINE_ENTRIES-1:0] candidate_flush;
   logic         pick_valid;
@@ -455,6 +456,7 @@ module wcb #(
     .candidate_oldest    (candidate_oldest),
     .candidate_following (candidate_following),
     .candidate_third     (candidate_third),
+    .candidate_open      (candidate_open),
     .oldest_moved        (oldest_moved),
     .candidate_flush     (candidate_flush),
     .pick_valid          (pick_valid),
@@ -551,6 +553,7 @@ module wcb #(
     .candidate_oldest    (candidate_oldest),
     .candidate_following (candidate_following),
     .candidate_third     (candidate_third),
+    .candidate_open      (candidate_open),
     .oldest_moved        (oldest_moved),
     .candidate_flush     (candidate_flush),
     .pick_valid          (pick_valid),

@@ -41,6 +41,7 @@ module wcb_combine #(
   output logic [COMBINE_ENTRIES-1:0] candidate_oldest,
   output logic [COMBINE_ENTRIES-1:0] candidate_following,
   output logic [COMBINE_ENTRIES-1:0] candidate_third,
+  output logic [COMBINE_ENTRIES-1:0] candidate_open,
   output logic                       oldest_moved,
   output logic [COMBINE_ENTRIES-1:0] candidate_flush,
   input  logic                       pick_valid,
@@ -111,6 +112,7 @@ module wcb_combine #(
   logic [6:0]               third_sequence_q;
   logic                     oldest_moved_q;
   logic                     drain_oldest;
+  logic                     drain_any;
   logic [6:0]               window;
   logic [6:0]               window_next;
   logic                     window_full_q;
@@ -209,7 +211,11 @@ module wcb_combine #(
   // oldest one are offered beside it. The drain takes the next one in the
   // cycle after the pointer moves, or when the oldest line was picked by
   // another class in the last cycle. Without them the oldest line drains
-  // every other cycle.
+  // every other cycle. When none of the three can be taken, because their
+  // numbers have closed, any open line drains in their place while the
+  // buffer is above the high-water mark or a write waits for an entry, so
+  // that a run of closed numbers costs no drain while the pointer steps over
+  // it. An aged line is the oldest one, and only it drains below the mark.
   assign new_open             = new_valid & ~new_held_q;
   assign allocate_sequence    = allocate_sequence_q + 7'(new_open);
   assign window               = allocate_sequence - oldest_sequence_q;
@@ -240,6 +246,7 @@ module wcb_combine #(
 
   assign oldest_moved = oldest_moved_q;
   assign drain_oldest = above_high_water | aged | starved;
+  assign drain_any    = above_high_water | starved;
 
   // --------------------------------------------------------------------------
   // Occupancy
@@ -483,6 +490,7 @@ module wcb_combine #(
     assign candidate_oldest[i]    = head_match[i] & drain_oldest & eligible;
     assign candidate_following[i] = following_match[i] & drain_oldest & eligible;
     assign candidate_third[i]     = third_match[i] & drain_oldest & eligible;
+    assign candidate_open[i]      = open & drain_any & eligible;
     assign candidate_flush[i]     = open & control_flush & eligible;
 
     // Views for the shared logic

@@ -16,6 +16,7 @@ module wcb_drain #(
   input  logic [COMBINE_ENTRIES-1:0] candidate_oldest,
   input  logic [COMBINE_ENTRIES-1:0] candidate_following,
   input  logic [COMBINE_ENTRIES-1:0] candidate_third,
+  input  logic [COMBINE_ENTRIES-1:0] candidate_open,
   input  logic                       oldest_moved,
   input  logic [COMBINE_ENTRIES-1:0] candidate_flush,
   output logic                       pick_valid,
@@ -67,6 +68,9 @@ module wcb_drain #(
   logic [Entries-1:0] oldest_q;
   logic [Entries-1:0] following_q;
   logic [Entries-1:0] third_q;
+  logic [Entries-1:0] open_q;
+  logic [Entries-1:0] in_order;
+  logic               any_in_order;
   logic [Entries-1:0] oldest_head;
   logic [Entries-1:0] oldest_next;
   logic               head_taken;
@@ -142,7 +146,9 @@ module wcb_drain #(
   // in the previous cycle is still a candidate here and is masked off. Once
   // the oldest pointer has moved, the line that followed the oldest one in
   // the last cycle is the oldest. An oldest line picked in the last cycle,
-  // by any class, has closed, so the line after it is offered instead.
+  // by any class, has closed, so the line after it is offered instead. When
+  // none of them can be taken, any open line is, and only a pick in order
+  // moves the pointer.
   always_ff @(posedge clk) begin
     if (reset) begin
       marked_q    <= '0;
@@ -151,6 +157,7 @@ module wcb_drain #(
       oldest_q    <= '0;
       following_q <= '0;
       third_q     <= '0;
+      open_q      <= '0;
       flush_q     <= '0;
     end else begin
       marked_q    <= candidate_marked;
@@ -159,6 +166,7 @@ module wcb_drain #(
       oldest_q    <= candidate_oldest;
       following_q <= candidate_following;
       third_q     <= candidate_third;
+      open_q      <= candidate_open;
       flush_q     <= candidate_flush;
     end
   end
@@ -166,11 +174,15 @@ module wcb_drain #(
   assign marked = marked_q & ~pick_onehot_q;
   assign whole  = whole_q & ~pick_onehot_q;
   assign idle   = idle_q & ~pick_onehot_q;
-  assign oldest_head = oldest_moved ? following_q : oldest_q;
-  assign oldest_next = oldest_moved ? third_q : following_q;
-  assign head_taken  = |(oldest_head & pick_onehot_q);
-  assign oldest      = (head_taken ? oldest_next : oldest_head) & ~pick_onehot_q;
   assign flush  = flush_q & ~pick_onehot_q;
+
+  // Oldest lines
+  assign oldest_head  = oldest_moved ? following_q : oldest_q;
+  assign oldest_next  = oldest_moved ? third_q : following_q;
+  assign head_taken   = |(oldest_head & pick_onehot_q);
+  assign in_order     = (head_taken ? oldest_next : oldest_head) & ~pick_onehot_q;
+  assign any_in_order = |in_order;
+  assign oldest       = any_in_order ? in_order : open_q & ~pick_onehot_q;
 
   assign any_marked = |marked;
   assign any_whole  = |whole;
@@ -204,7 +216,7 @@ module wcb_drain #(
 
   assign choose_valid = any_marked | any_whole | any_idle | any_oldest | any_flush;
   assign pick_open    = ~pick_valid_q | read_open;
-  assign pick_oldest  = pick_open & ~any_marked & ~any_whole & ~any_idle & any_oldest;
+  assign pick_oldest  = pick_open & ~any_marked & ~any_whole & ~any_idle & any_in_order;
 
   // --------------------------------------------------------------------------
   // Pipeline: pick, read request, macro output, skid buffer
