@@ -407,14 +407,20 @@ otherwise stays in the block.
    the line's last write has passed since that write, so a new value applies
    to lines written after the change. While it is zero no line drains by
    this rule, and a line last written while it was zero counts as idle
-   1,024 cycles after that write. With ``dram_ready`` high and no drain
-   of a higher priority waiting, the line is accepted at most
-   ``IDLE_TIMEOUT``\ +7 cycles after its last write's transfer.
+   1,024 cycles after that write. Let T be the value that
+   ``IDLE_TIMEOUT`` held at the line's last write (1,024 if it was 0). With
+   ``IDLE_TIMEOUT`` not zero from T cycles after that write on,
+   ``dram_ready`` high and no other line waiting to drain by rules 1 to 3,
+   the line is accepted at most T+7 cycles after its last write's transfer
+   when that write did not wait in the port, and at most T cycles after
+   the flit beat that carries its NDR in every case.
 4. It is the oldest open line, and the live entries exceed ``HIGH_WATER``,
    or a write waits for a free entry, or 95 lines have been opened after it
    while it stayed open. Up to five more of the oldest open lines can drain
    than the excess, because a chosen line stays live until DRAM accepts
-   it.
+   it. While the live entries exceed ``HIGH_WATER`` or a write waits,
+   another open line can drain in place of the oldest ones once their
+   sequence numbers have closed (specification 2.8).
 5. ``CONTROL`` bit 0 (flush) is set.
 
 
@@ -670,12 +676,15 @@ What each reset does is given below.
 | Both together                            | Everything is cleared and the epoch is 0. Any overlap of |
 |                                          | the two reset pins (``rst_n`` and ``ring_rst_n`` both    |
 |                                          | low) counts as both together, that is, as a power-on     |
-|                                          | (section 10). An overlap of at least 1 ns is seen for    |
-|                                          | certain, and a shorter one can be taken either way.      |
+|                                          | (section 10). An overlap of at least 1 ns, with          |
+|                                          | ``ring_rst_n`` low for its full width (section 2.8), is  |
+|                                          | seen for certain. A shorter overlap, or pins that miss   |
+|                                          | each other by less than 1 ns, can be taken either way.   |
 +------------------------------------------+----------------------------------------------------------+
 
 A domain enters reset at most four cycles of its clock after its reset pin
-falls, and a transfer into the block in those cycles is lost with the reset.
+falls, and a transfer in those cycles can be lost with the reset or
+completed.
 
 8.2 Timing
 ----------
@@ -787,8 +796,9 @@ The cases of a lookup of line X, taken in cycle t, are listed below.
 +------------------------------------------+----------------------------------------------------------+
 | Case                                     | Outcome                                                  |
 +==========================================+==========================================================+
-| X has no live combine entry and no busy  | Done pulse in cycle t+3 (section 6.1)                    |
-| tracker entry                            |                                                          |
+| X has no live combine entry, no busy     | Done pulse in cycle t+3 (section 6.1)                    |
+| tracker entry and no snoop waiting in    |                                                          |
+| the snoop port                           |                                                          |
 +------------------------------------------+----------------------------------------------------------+
 | X has open or draining entries           | Done after the last of them is accepted on the DRAM port |
 +------------------------------------------+----------------------------------------------------------+

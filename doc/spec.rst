@@ -181,8 +181,9 @@ specification.
   allocated again two cycles after it.
 - A merge that arrives while no entry is free costs the write port one idle
   cycle. It never waits for a free entry.
-- Allocations stall when 126 entries are outstanding in the allocation
-  window of 7-bit sequence numbers.
+- Every allocation, ``OPEN`` or ``HELD``, stalls while 126 numbers are
+  outstanding in the allocation window of 7-bit sequence numbers. ``HELD``
+  entries take no number.
 - A BIRsp passes the check that its BISnp has left if the beat holding the
   BISnp was accepted no later than the BIRsp's own transfer.
 - A BISnp's hold follows the youngest entry that its snoop marked, and can
@@ -225,8 +226,8 @@ Write finds                                             Action
 ======================================================  =========================
 Fewer than two free places in the completion queue      Stall
 A new entry needed and none ``FREE``                    Stall
-A new ``OPEN`` entry needed and the allocation          Stall
-sequence window full (section 2.8)
+A new entry needed and the allocation sequence window   Stall
+full (section 2.8)
 Opcode other than MemWr or MemWrPtl                     No line action, NDR with
                                                         the error opcode granted
                                                         now
@@ -364,7 +365,8 @@ Priority  Entries
           (1,024 cycles if it was 0), while ``IDLE_TIMEOUT`` is not zero
 4         The oldest ``OPEN`` entry, while the live entries exceed
           ``HIGH_WATER``, while a write waits for a free entry, or once 95
-          later ``OPEN`` entries have been allocated
+          later ``OPEN`` entries have been allocated. In the first two
+          cases another ``OPEN`` entry when the oldest numbers have closed
 5         Every ``OPEN`` entry, while ``CONTROL.flush`` is set
 ========  ====================================================================
 
@@ -380,8 +382,13 @@ The candidates are registered before the choice, so the entries that hold
 the two numbers after the oldest pointer are registered beside the oldest
 entry. The choice takes the next of them in the cycle after the pointer
 moves, and in a cycle in which the oldest entry was chosen by another
-priority in the cycle before. The oldest entries therefore drain one per
-cycle, which matches a write per cycle to new lines. The high-water compare
+priority in the cycle before. When none of the three can be taken because
+their numbers have closed, and the live entries exceed ``HIGH_WATER`` or a
+write waits for a free entry, any ``OPEN`` entry is chosen in their place.
+An aged entry drains alone. Only a choice of the oldest entry or the one
+after it moves the pointer, so the pointer never passes an ``OPEN`` entry.
+The oldest entries therefore drain one per cycle, and a run of closed
+numbers costs no drain, which matches a write per cycle to new lines. The high-water compare
 takes the live count of the current cycle, including the allocation and
 the DRAM acceptance of the cycle before. A chosen entry stays live until
 DRAM accepts it, so up to five more of the oldest entries drain than the
@@ -418,7 +425,9 @@ below.
 3. A combine entry's lookup bits clear when DRAM accepts it. A waiting
    snoop's bits move with it from the skid to the head register and pass to
    the tracker entry that it allocates when it is decided, including a bit
-   set in its decision cycle. A tracker entry's lookup bits pass to the
+   set in the cycle of the move or of the decision. A tracker entry freed by
+   a BIRsp is allocated again no earlier than the next cycle, so these bits
+   never meet the clear of a freed entry. A tracker entry's lookup bits pass to the
    ``HELD`` entry that its BIRsp releases and clear as the tracker entry is
    freed.
 4. A slot is done in the cycle after no combine entry, tracker entry or
@@ -515,13 +524,17 @@ acknowledge and holds them until it serves the next request.
 The core-side request synchronizer and the acknowledge, read data and error
 flops are reset by the ring reset, never by the core reset. They take it
 from the node's own synchronized reset, through a second two-flop
-synchronizer into ``clk``. This side of the handshake therefore enters
-reset only after the node has dropped its request and cleared its packet,
-and leaves it only after the node, so the core never serves a request
-whose packet is being cleared and the node never loads a response from
-cleared flops. An acknowledge raised before a core reset stays with its
-data until the request falls, and the acknowledge follows the request
-whether or not the core is in reset. When the node sees the acknowledge and
+synchronizer (without reset of its own) into ``clk``. This side of the
+handshake therefore enters reset within a ``ring_clk`` cycle of the node,
+after the last ``ring_clk`` edge at which the node can load a response,
+and it leaves reset within a ``ring_clk`` cycle of the node, while the
+node's request is still low. The core never serves a request from before
+the ring reset after it, nor one whose packet the node is clearing, and
+the node never loads a response from cleared flops. The acknowledge rises
+only while the core is out of reset, so its read data always comes from
+before a core reset. An acknowledge raised before a core reset stays with
+its data until the request falls, and the acknowledge falls with the
+request whether or not the core is in reset. When the node sees the acknowledge and
 the core reset in the same cycle, it takes the acknowledge. While the ring
 side sees the core in reset, the node answers its own requests with the
 error flag and keeps forwarding other packets. After its reset the core ignores a
@@ -830,7 +843,7 @@ Signal                         Direction         Method
 Address, write flag, data      ring_clk to clk   held stable while requested
 ``ring_ack``                   clk to ring_clk   ``wcb_sync``
 Read data, error flag          clk to ring_clk   held stable while acknowledged
-Ring node's reset              ring_clk to clk   ``wcb_sync``, reset value 1
+Ring node's reset              ring_clk to clk   ``wcb_sync``, no reset
 =============================  ================  ============================
 
 On the ``clk`` side, the synchronizer of ``core_in_reset`` is reset by the
