@@ -68,3 +68,4 @@ eco-11,fd68819,eco (trial),3.9,0,10.9,,0,,"ECO stage on drt-3's routed database 
 route-10,fd68819,make signoff (from the ECO stage),3.9,0,8.1,0,0,10346,"make signoff at fd68819 in route-9's checkout, stages before the ECO stage kept (inputs unchanged), 47 min, make exit 0: ECO 2 flavour swaps, nothing rerouted; 6_final.def identical to route-9's; SIGNOFF PASS (signoff-14), own checks 7 of 7"
 signoff-14,fd68819,signoff,3.9,0,8.1,0,0,10346,"inside route-10: SIGNOFF PASS wcb: 28 passed; every report.json figure equals signoff-13's but the RTL simulation's time"
 route-11,853f6af,make signoff (clean checkout; unfinished),,,,0,0,,"one make signoff from a clean checkout of 853f6af on a new machine about 2.5 times slower per stage: 5+29+25.5+40.5 min to global route, detailed route 212 min (router 12616 s, peak 26.2 GB) with route-9's counts at every pass (19450/2613/1740/64/8/8/0); final step running at the last commit, sign-off and own checks not reached"
+route-12,5f142d3,make signoff (clean checkout; stopped),-7.8,-223,,,,,"first layout of the mended RTL (438b462): placed WNS -7.8 ps; stopped in the clock tree stage because the drain was changed again (2061aca) after the design review found runs of closed numbers costing drains"
