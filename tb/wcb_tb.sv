@@ -224,7 +224,7 @@ module wcb_tb;
   int            birsp_delay_max = 40;
 
   // Traffic generator
-  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_PARTIAL, GEN_MIXED} gen_mode_t;
+  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_PARTIAL, GEN_STREAM, GEN_MIXED} gen_mode_t;
   gen_mode_t     gen_mode = GEN_NONE;
   int            write_percent = 50;
   int            full_percent = 30;
@@ -238,6 +238,22 @@ module wcb_tb;
   snoop_record   recent_applied[$];
   int            merge_percent = 0;
   bit [45:0]     recent_lines[$];
+
+  // Stream of new lines, one write per cycle. The last stream_other writes
+  // of every period take the other kind, and with stream_lookups three lines
+  // opened back to back are looked up in every period.
+  bit            stream_whole;
+  int            stream_period = 100;
+  int            stream_other;
+  bit            stream_lookups;
+  int            stream_count;
+  int            stream_other_ids[$];
+  int            stream_group_ids[$];
+  bit [45:0]     stream_group_lines[$];
+  int            stream_lookups_taken;
+  bit            ready_watch;
+  int            ready_low_cycles;
+  longint        ready_low_first;
 
   // Core reset tracking
   typedef enum int {CORE_POWER, CORE_RUN, CORE_ENTERING, CORE_IN_RESET} core_state_t;
@@ -404,6 +420,11 @@ module wcb_tb;
       if (dram_lkp_valid && dram_lkp_ready) begin
         model.lookup_accepted(dram_lkp_id, dram_lkp_addr, lookup_settle);
         lookup_taken_cycle = cycle;
+        if (gen_mode == GEN_STREAM) stream_lookups_taken++;
+      end
+      if (ready_watch && !rwd_ready) begin
+        if (ready_low_cycles == 0) ready_low_first = cycle;
+        ready_low_cycles++;
       end
     end
     if (core_state == CORE_ENTERING) begin
@@ -673,6 +694,28 @@ module wcb_tb;
             if (recent_lines.size() > 8) void'(recent_lines.pop_front());
             void'(send_write(recent_lines[$], partial_enable()));
           end
+        end
+      end
+      GEN_STREAM: begin
+        if (stream_group_ids.size() == 3) begin
+          if (write_by_id.exists(stream_group_ids[2])) begin
+            foreach (stream_group_lines[k]) send_lookup(stream_group_lines[k], 8, cycle + 10 + k);
+            stream_group_ids.delete();
+            stream_group_lines.delete();
+          end
+        end
+        if (rwd_queue.size() < 2) begin
+          int        position = stream_count % stream_period;
+          bit        other = position >= stream_period - stream_other;
+          bit        whole = stream_whole ^ other;
+          bit [45:0] line = fresh_line();
+          int        id = send_write(line, whole ? '1 : partial_enable(), whole ? 4'h1 : 4'h2);
+          if (other) stream_other_ids.push_back(id);
+          if (stream_lookups && position >= 50 && position < 53) begin
+            stream_group_ids.push_back(id);
+            stream_group_lines.push_back(line);
+          end
+          stream_count++;
         end
       end
       GEN_MIXED: begin
@@ -1317,6 +1360,58 @@ module wcb_tb;
     writes = window_writes;
   endtask
 
+  // Three windows of 1000 cycles after 300 of warm-up, with the stream
+  // generator set up by the caller. Every window must take a write in every
+  // cycle.
+  task automatic stream_windows(string name);
+    longint counts[3];
+    stream_count = 0;
+    stream_lookups_taken = 0;
+    stream_other_ids.delete();
+    stream_group_ids.delete();
+    stream_group_lines.delete();
+    gen_mode = GEN_STREAM;
+    wait_cycles(300);
+    ready_low_cycles = 0;
+    ready_watch = 1;
+    for (int w = 0; w < 3; w++) begin
+      window_writes = 0;
+      window_cycles = 0;
+      in_window = 1;
+      while (window_cycles < 1000) @(negedge clk);
+      in_window = 0;
+      counts[w] = window_writes;
+    end
+    ready_watch = 0;
+    gen_mode = GEN_NONE;
+    $display("NOTE %s: %0d, %0d and %0d writes in three windows of 1000 cycles, rwd_ready low in %0d cycles",
+             name, counts[0], counts[1], counts[2], ready_low_cycles);
+    foreach (counts[w]) if (counts[w] != 1000)
+      bench_fail($sformatf("%s: %0d writes accepted in window %0d of 1000 cycles, expected 1000", name, counts[w], w + 1));
+    wait_idle_ports();
+  endtask
+
+  // Every partial line of a whole-line stream reaches DRAM, during the stream
+  // within four idle timeouts of its write, and the write port never stalls
+  task automatic check_stream_partials(string name);
+    int     worst = 0;
+    longint late = 0;
+    if (ready_low_cycles != 0)
+      bench_fail($sformatf("%s: rwd_ready low in %0d cycles after warm-up, first in cycle %0d", name, ready_low_cycles, ready_low_first));
+    foreach (stream_other_ids[i]) begin
+      write_record w = write_of(stream_other_ids[i]);
+      if (w.dram_cycle < 0 && w.accept_cycle < cycle - 4 * 64) late++;
+    end
+    if (late != 0) bench_fail($sformatf("%s: %0d partial lines still buffered more than 256 cycles after their write", name, late));
+    foreach (stream_other_ids[i]) begin
+      write_record w;
+      wait_dram(stream_other_ids[i], 400);
+      w = write_of(stream_other_ids[i]);
+      if (w.dram_cycle - w.accept_cycle > worst) worst = w.dram_cycle - w.accept_cycle;
+    end
+    $display("NOTE %s: %0d partial lines on the DRAM port, at most %0d cycles after their write", name, stream_other_ids.size(), worst);
+  endtask
+
   // 3. Partial writes, merging, and rows reused after whole lines
   task automatic test_partial();
     int         entries;
@@ -1340,6 +1435,32 @@ module wcb_tb;
     if (mixed_rate < 1000)
       bench_fail($sformatf("partial writes mixed with merges: %0d accepted in 1000 cycles, expected 1000", mixed_rate));
     wait_idle_ports();
+    flush_lines();
+
+    // Partial stream with runs of whole lines, each run closing three
+    // sequence numbers at once
+    stream_whole = 0;
+    stream_period = 100;
+    stream_other = 3;
+    stream_lookups = 0;
+    stream_windows("partial stream, 3 whole lines in 100");
+    flush_lines();
+
+    // Partial stream with runs of lines closed by lookups
+    stream_other = 0;
+    stream_lookups = 1;
+    stream_windows("partial stream, 3 lines looked up in 100");
+    $display("NOTE partial stream: %0d lookups taken", stream_lookups_taken);
+    if (stream_lookups_taken < 90) bench_fail($sformatf("bench: only %0d lookups taken in the partial stream", stream_lookups_taken));
+    flush_lines();
+
+    // Whole-line stream with a partial line in every 20
+    stream_whole = 1;
+    stream_period = 20;
+    stream_other = 1;
+    stream_lookups = 0;
+    stream_windows("whole-line stream, 1 partial line in 20");
+    check_stream_partials("whole-line stream, 1 partial line in 20");
     flush_lines();
 
     drain_order_steps();
