@@ -1868,6 +1868,108 @@ module wcb_tb;
     wait_dram(w2, 40);
   endtask
 
+  // Tracker full, snoop S0 of line X among its entries. A second snoop S1 of
+  // X waits at the snoop port and a lookup of X is taken behind it. S0's
+  // BIRsp frees its entry, S1 takes a tracker entry, and S1's BIRsp is held
+  // for 200 cycles after a write-back to X. The lookup must wait for S1's
+  // BIRsp and for the write-back that it releases.
+  //
+  // With held_write, a write to X is held under S0. With skid_offset of 0 or
+  // more, S1 waits in the skid register behind a snoop of line Y, whose
+  // earlier snoop's BIRsp is sent in cycle b and frees the entry that the
+  // head snoop takes. The lookup is taken in cycle b + skid_offset, and the
+  // cycle in which S1 moves to the head is read from snp_ready, which rises
+  // in the cycle after.
+  task automatic lookup_across_freed_entry(bit held_write, int skid_offset, output longint move_gap);
+    bit [45:0] line = fresh_line();
+    bit [45:0] other = fresh_line();
+    int        fillers[$];
+    int        s0, s1, y0, y1, w0, w1, done_before;
+    longint    b, t, moved;
+    bit        early;
+    string     trial;
+    trial = "lookup behind a waiting snoop";
+    if (held_write) trial = {trial, ", held write under S0"};
+    if (skid_offset >= 0) trial = {trial, $sformatf(", S1 in the skid, lookup %0d cycles after the BIRsp of Y", skid_offset)};
+    move_gap = -99;
+
+    // Tracker full
+    s0 = send_snoop(line, 1);
+    wait_snoop_seen(s0);
+    if (held_write) begin
+      w0 = send_write(line, sparse_enable(3));
+      wait_ndr(w0);
+    end
+    if (skid_offset >= 0) begin
+      y0 = send_snoop(other, 1);
+      wait_snoop_seen(y0);
+    end
+    fill_tracker(fillers);
+    wait_cycles(4);
+
+    // S1 waits at the port, the lookup behind it
+    if (skid_offset >= 0) begin
+      y1 = send_snoop(other, 1, cycle + 4);
+      s1 = send_snoop(line, 1, cycle + 5);
+    end else begin
+      s1 = send_snoop(line, 1, cycle + 4);
+    end
+    wait_cycles(12);
+    if (!snoop_by_id.exists(s1)) bench_fail($sformatf("bench: %s: S1 not accepted", trial));
+    if (skid_offset >= 0 && snp_ready) bench_fail($sformatf("bench: %s: snp_ready high with S1 in the skid", trial));
+    done_before = lookups_done;
+    moved = -1;
+    if (skid_offset >= 0) begin
+      b = cycle + 4;
+      void'(send_birsp(snoop_of(y0).bitag, 4'h0, b));
+      t = b + skid_offset;
+    end else begin
+      t = cycle + 4;
+    end
+    send_lookup(line, 1, t);
+    while (cycle < t + 12) begin
+      @(negedge clk);
+      if (skid_offset >= 0 && moved < 0 && snp_ready) moved = cycle;
+    end
+    if (lookup_taken_cycle != t) bench_fail($sformatf("bench: %s: lookup taken in cycle %0d for %0d", trial, lookup_taken_cycle, t));
+    if (skid_offset >= 0) begin
+      move_gap = moved - t;
+      $display("NOTE %s: lookup taken in cycle %0d, S1 moved to the head in cycle %0d (compare in %0d)", trial, t, moved, t + 1);
+    end
+    if (lookups_done != done_before)
+      bench_fail($sformatf("%s: lookup taken in cycle %0d done in cycle %0d with S0 of its line still waiting for its BIRsp",
+                           trial, t, lookup_done_cycle));
+
+    // S0's BIRsp frees its entry and S1 is decided
+    answer(s0, 3);
+    if (held_write) wait_dram(w0, 100);
+    wait_snoop_seen(s1);
+    $display("NOTE %s: S0 on tracker entry %0d, S1 on entry %0d, BISnp of S1 in cycle %0d", trial,
+             snoop_of(s0).bitag[11:7], snoop_of(s1).bitag[11:7], snoop_of(s1).seen_cycle);
+
+    // Write-back held under S1, BIRsp held back
+    w1 = send_write(line, sparse_enable(3));
+    wait_ndr(w1);
+    wait_cycles(200);
+    early = lookups_done != done_before;
+    if (early)
+      bench_fail($sformatf("%s: lookup taken in cycle %0d done in cycle %0d; S0's BIRsp in cycle %0d, BISnp of S1 in cycle %0d, S1's BIRsp not sent",
+                           trial, t, lookup_done_cycle, snoop_of(s0).birsp_cycle, snoop_of(s1).seen_cycle));
+    answer(s1, 3);
+    wait_lookups(done_before + 1, 100);
+    if (!early && !(write_of(w1).dram_cycle >= 0 && write_of(w1).dram_cycle < lookup_done_cycle))
+      bench_fail($sformatf("%s: lookup done in cycle %0d, S1's BIRsp in cycle %0d, its write-back on the DRAM port in cycle %0d",
+                           trial, lookup_done_cycle, snoop_of(s1).birsp_cycle, write_of(w1).dram_cycle));
+    wait_dram(w1, 40);
+
+    // Every other snoop answered
+    if (skid_offset >= 0) begin
+      wait_snoop_seen(y1);
+      fillers.push_back(y1);
+    end
+    foreach (fillers[i]) answer(fillers[i], 3);
+  endtask
+
   // 4. Snoops against open, draining and held lines
   task automatic test_snoop();
     bit [45:0] line;
@@ -1876,6 +1978,8 @@ module wcb_tb;
     int        snoop_ids[$];
     int        held[$];
     bit [45:0] sweep_lines[$];
+    longint    gap;
+    bit        hit;
     set_register(REG_IDLE_TIMEOUT, 0);
     auto_birsp = 0;
 
@@ -1884,6 +1988,16 @@ module wcb_tb;
     for (int gap = 1; gap >= -1; gap--) lookup_behind_full_tracker(gap, held);
     foreach (held[i]) answer(held[i], 3);
     lookup_behind_second_snoop();
+
+    // Lookup bits across a tracker entry freed while a snoop of its line waits
+    lookup_across_freed_entry(0, -1, gap);
+    lookup_across_freed_entry(1, -1, gap);
+    hit = 0;
+    for (int offset = 0; offset <= 4; offset++) begin
+      lookup_across_freed_entry(0, offset, gap);
+      if (gap == 1) hit = 1;
+    end
+    if (!hit) bench_fail("bench: no lookup compare met the move of S1 from the skid to the head");
 
     // Open line: its write drains ahead of the BISnp
     line = fresh_line();
