@@ -2371,6 +2371,9 @@ module wcb_tb;
     // Back-to-back ring reads across a core reset
     ring_reads_across_reset();
 
+    // Ring read of a written register swept across the fall of rst_n
+    ring_read_core_reset_sweep();
+
     // Traffic again, then a last reset with every input held
     gen_mode = GEN_MIXED;
     flit_ready_percent = 100;
@@ -2452,6 +2455,69 @@ module wcb_tb;
     end
     wait_recovered();
     wait_cycles(60);
+  endtask
+
+  // A read of IDLE_TIMEOUT, set to 100, and a 2 ns rst_n pulse that falls
+  // offset after the node takes the read. The packet is queued just after a
+  // ring_clk edge, so the driver presents it on the next edge and the node
+  // takes it on the one after, 19 ns on.
+  task automatic ring_read_meets_core_reset(realtime offset, output byte outcome);
+    ring_item_t item;
+    realtime    taken_at;
+    realtime    fall_at;
+    bit [47:0]  response;
+    int         waited = 0;
+    string      trial;
+    outcome = "x";
+    set_register(REG_IDLE_TIMEOUT, 100);
+    @(posedge ring_clk);
+    #1.0;
+    item.id = next_ring_id++;
+    item.packet = ring_packet(NODE, KIND_READ, 1'b0, REG_IDLE_TIMEOUT, 32'h0);
+    ring_queue.push_back(item);
+    fall_at = $realtime + 19.0 + offset;
+    fork
+      begin
+        #(19.0 + offset);
+        core_reset_pulse(2.0);
+      end
+    join_none
+    wait_ring_taken(item.packet);
+    taken_at = $realtime;
+    while (!ring_response_by_id.exists(item.id)) begin
+      @(posedge ring_clk);
+      if (++waited > 500) begin
+        bench_fail("ring read that met a core reset got no response");
+        return;
+      end
+    end
+    response = ring_response_by_id[item.id];
+    while ($realtime < fall_at + 3.0 || core_pulse_busy) @(negedge clk);
+    wait_recovered();
+    trial = $sformatf("ring read of IDLE_TIMEOUT taken at %0.1f ns, rst_n fell at %0.1f ns (%0.1f ns after the take)",
+                      taken_at, fall_at, fall_at - taken_at);
+    if (!response[39] && response[31:0] == 100) begin
+      outcome = "n";
+    end else if (response[39] && response[31:0] == 0) begin
+      outcome = "e";
+    end else if (!response[39] && response[31:0] == 32'(IDLE_TIMEOUT_RESET)) begin
+      bench_fail($sformatf("%s: answered with the reset value %0d and the error flag clear", trial, response[31:0]));
+    end else begin
+      bench_fail($sformatf("%s: answered %012h, expected 100 or the error flag with zero data", trial, response));
+    end
+  endtask
+
+  // Outcomes in order of the fall, from 10 ns before the take: n for 100,
+  // e for the error flag, x for anything else
+  task automatic ring_read_core_reset_sweep();
+    string outcomes = "";
+    byte   outcome;
+    for (int step = 0; step <= 40; step++) begin
+      ring_read_meets_core_reset(-10.0 + step, outcome);
+      outcomes = $sformatf("%s%c", outcomes, outcome);
+    end
+    $display("NOTE ring reads of IDLE_TIMEOUT with rst_n falling -10 to 30 ns from the take: %s", outcomes);
+    set_register(REG_IDLE_TIMEOUT, 100);
   endtask
 
   task automatic ring_reads_across_reset();
