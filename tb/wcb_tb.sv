@@ -2928,6 +2928,7 @@ module wcb_tb;
 
     // Ring resets alone that meet accesses of this node
     ring_reset_response_sweep();
+    ring_reset_read_sweep();
     finish_test();
   endtask
 
@@ -2947,7 +2948,7 @@ module wcb_tb;
   // own. The monitor checks any response that still leaves, so a response
   // that is sent must carry the register's value and the right error flag.
   task automatic ring_reset_after_take(bit [1:0] kind, bit [6:0] addr, bit [31:0] value, realtime delay, realtime width,
-                                       output bit answered);
+                                       output bit answered, output bit [47:0] response);
     ring_item_t item;
     item.id = next_ring_id++;
     item.packet = ring_packet(NODE, kind, 1'b0, addr, value);
@@ -2956,6 +2957,7 @@ module wcb_tb;
     #(delay);
     ring_reset_pulse(width);
     answered = ring_response_by_id.exists(item.id);
+    response = answered ? ring_response_by_id[item.id] : '0;
   endtask
 
   // Reads of ID, IDLE_TIMEOUT and an unmapped address, and a write to the
@@ -2966,15 +2968,41 @@ module wcb_tb;
     bit [6:0]  addrs[4] = '{REG_ID, REG_IDLE_TIMEOUT, 7'h07, REG_ID};
     int        answered_count = 0;
     bit        answered;
+    bit [47:0] response;
     realtime   delay;
     realtime   width;
     for (int trial = 0; trial < 160; trial++) begin
       delay = 15.0 + 0.0625 * ((trial * 37) % 160);
       width = 12.0 + 0.5 * (trial % 17);
-      ring_reset_after_take(kinds[trial % 4], addrs[trial % 4], 32'h0000_5A5A, delay, width, answered);
+      ring_reset_after_take(kinds[trial % 4], addrs[trial % 4], 32'h0000_5A5A, delay, width, answered, response);
       if (answered) answered_count++;
     end
     $display("NOTE ring resets after a request was taken: %0d of 160 requests answered", answered_count);
+  endtask
+
+  // Reads of IDLE_TIMEOUT, set to 100, each cut by a ring reset of 12 ns
+  // that falls 0 to 40 ns after the node takes it, in 1 ns steps. A response
+  // that leaves must carry 100 with the error flag clear.
+  task automatic ring_reset_read_sweep();
+    int        answered_count = 0;
+    bit        answered;
+    bit [47:0] response;
+    bit [31:0] data;
+    string     outcomes = "";
+    set_register(REG_IDLE_TIMEOUT, 100);
+    for (int step = 0; step <= 40; step++) begin
+      ring_reset_after_take(KIND_READ, REG_IDLE_TIMEOUT, 32'h0, 1.0 * step, 12.0, answered, response);
+      outcomes = $sformatf("%s%s", outcomes, answered ? "a" : "-");
+      if (!answered) continue;
+      answered_count++;
+      if (response[39] || response[31:0] != 100)
+        bench_fail($sformatf("ring read of IDLE_TIMEOUT cut by a ring reset %0d ns after its take answered %012h, expected 100 without the error flag",
+                             step, response));
+    end
+    $display("NOTE ring resets 0 to 40 ns after a read of IDLE_TIMEOUT was taken: %0d of 41 reads answered (%s)", answered_count, outcomes);
+    get_register(REG_IDLE_TIMEOUT, data);
+    if (data != 100) bench_fail($sformatf("IDLE_TIMEOUT reads %0d after ring resets alone, was 100", data));
+    set_register(REG_IDLE_TIMEOUT, 64);
   endtask
 
   // A ring write of 0x15 to HIGH_WATER, and a ring reset that falls delay
