@@ -224,7 +224,7 @@ module wcb_tb;
   int            birsp_delay_max = 40;
 
   // Traffic generator
-  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_PARTIAL, GEN_MIXED} gen_mode_t;
+  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_PARTIAL, GEN_STREAM, GEN_MIXED} gen_mode_t;
   gen_mode_t     gen_mode = GEN_NONE;
   int            write_percent = 50;
   int            full_percent = 30;
@@ -238,6 +238,22 @@ module wcb_tb;
   snoop_record   recent_applied[$];
   int            merge_percent = 0;
   bit [45:0]     recent_lines[$];
+
+  // Stream of new lines, one write per cycle. The last stream_other writes
+  // of every period take the other kind, and with stream_lookups three lines
+  // opened back to back are looked up in every period.
+  bit            stream_whole;
+  int            stream_period = 100;
+  int            stream_other;
+  bit            stream_lookups;
+  int            stream_count;
+  int            stream_other_ids[$];
+  int            stream_group_ids[$];
+  bit [45:0]     stream_group_lines[$];
+  int            stream_lookups_taken;
+  bit            ready_watch;
+  int            ready_low_cycles;
+  longint        ready_low_first;
 
   // Core reset tracking
   typedef enum int {CORE_POWER, CORE_RUN, CORE_ENTERING, CORE_IN_RESET} core_state_t;
@@ -404,6 +420,11 @@ module wcb_tb;
       if (dram_lkp_valid && dram_lkp_ready) begin
         model.lookup_accepted(dram_lkp_id, dram_lkp_addr, lookup_settle);
         lookup_taken_cycle = cycle;
+        if (gen_mode == GEN_STREAM) stream_lookups_taken++;
+      end
+      if (ready_watch && !rwd_ready) begin
+        if (ready_low_cycles == 0) ready_low_first = cycle;
+        ready_low_cycles++;
       end
     end
     if (core_state == CORE_ENTERING) begin
@@ -673,6 +694,28 @@ module wcb_tb;
             if (recent_lines.size() > 8) void'(recent_lines.pop_front());
             void'(send_write(recent_lines[$], partial_enable()));
           end
+        end
+      end
+      GEN_STREAM: begin
+        if (stream_group_ids.size() == 3) begin
+          if (write_by_id.exists(stream_group_ids[2])) begin
+            foreach (stream_group_lines[k]) send_lookup(stream_group_lines[k], 8, cycle + 10 + k);
+            stream_group_ids.delete();
+            stream_group_lines.delete();
+          end
+        end
+        if (rwd_queue.size() < 2) begin
+          int        position = stream_count % stream_period;
+          bit        other = position >= stream_period - stream_other;
+          bit        whole = stream_whole ^ other;
+          bit [45:0] line = fresh_line();
+          int        id = send_write(line, whole ? '1 : partial_enable(), whole ? 4'h1 : 4'h2);
+          if (other) stream_other_ids.push_back(id);
+          if (stream_lookups && position >= 50 && position < 53) begin
+            stream_group_ids.push_back(id);
+            stream_group_lines.push_back(line);
+          end
+          stream_count++;
         end
       end
       GEN_MIXED: begin
@@ -1317,6 +1360,58 @@ module wcb_tb;
     writes = window_writes;
   endtask
 
+  // Three windows of 1000 cycles after 300 of warm-up, with the stream
+  // generator set up by the caller. Every window must take a write in every
+  // cycle.
+  task automatic stream_windows(string name);
+    longint counts[3];
+    stream_count = 0;
+    stream_lookups_taken = 0;
+    stream_other_ids.delete();
+    stream_group_ids.delete();
+    stream_group_lines.delete();
+    gen_mode = GEN_STREAM;
+    wait_cycles(300);
+    ready_low_cycles = 0;
+    ready_watch = 1;
+    for (int w = 0; w < 3; w++) begin
+      window_writes = 0;
+      window_cycles = 0;
+      in_window = 1;
+      while (window_cycles < 1000) @(negedge clk);
+      in_window = 0;
+      counts[w] = window_writes;
+    end
+    ready_watch = 0;
+    gen_mode = GEN_NONE;
+    $display("NOTE %s: %0d, %0d and %0d writes in three windows of 1000 cycles, rwd_ready low in %0d cycles",
+             name, counts[0], counts[1], counts[2], ready_low_cycles);
+    foreach (counts[w]) if (counts[w] != 1000)
+      bench_fail($sformatf("%s: %0d writes accepted in window %0d of 1000 cycles, expected 1000", name, counts[w], w + 1));
+    wait_idle_ports();
+  endtask
+
+  // Every partial line of a whole-line stream reaches DRAM, during the stream
+  // within four idle timeouts of its write, and the write port never stalls
+  task automatic check_stream_partials(string name);
+    int     worst = 0;
+    longint late = 0;
+    if (ready_low_cycles != 0)
+      bench_fail($sformatf("%s: rwd_ready low in %0d cycles after warm-up, first in cycle %0d", name, ready_low_cycles, ready_low_first));
+    foreach (stream_other_ids[i]) begin
+      write_record w = write_of(stream_other_ids[i]);
+      if (w.dram_cycle < 0 && w.accept_cycle < cycle - 4 * 64) late++;
+    end
+    if (late != 0) bench_fail($sformatf("%s: %0d partial lines still buffered more than 256 cycles after their write", name, late));
+    foreach (stream_other_ids[i]) begin
+      write_record w;
+      wait_dram(stream_other_ids[i], 400);
+      w = write_of(stream_other_ids[i]);
+      if (w.dram_cycle - w.accept_cycle > worst) worst = w.dram_cycle - w.accept_cycle;
+    end
+    $display("NOTE %s: %0d partial lines on the DRAM port, at most %0d cycles after their write", name, stream_other_ids.size(), worst);
+  endtask
+
   // 3. Partial writes, merging, and rows reused after whole lines
   task automatic test_partial();
     int         entries;
@@ -1340,6 +1435,32 @@ module wcb_tb;
     if (mixed_rate < 1000)
       bench_fail($sformatf("partial writes mixed with merges: %0d accepted in 1000 cycles, expected 1000", mixed_rate));
     wait_idle_ports();
+    flush_lines();
+
+    // Partial stream with runs of whole lines, each run closing three
+    // sequence numbers at once
+    stream_whole = 0;
+    stream_period = 100;
+    stream_other = 3;
+    stream_lookups = 0;
+    stream_windows("partial stream, 3 whole lines in 100");
+    flush_lines();
+
+    // Partial stream with runs of lines closed by lookups
+    stream_other = 0;
+    stream_lookups = 1;
+    stream_windows("partial stream, 3 lines looked up in 100");
+    $display("NOTE partial stream: %0d lookups taken", stream_lookups_taken);
+    if (stream_lookups_taken < 90) bench_fail($sformatf("bench: only %0d lookups taken in the partial stream", stream_lookups_taken));
+    flush_lines();
+
+    // Whole-line stream with a partial line in every 20
+    stream_whole = 1;
+    stream_period = 20;
+    stream_other = 1;
+    stream_lookups = 0;
+    stream_windows("whole-line stream, 1 partial line in 20");
+    check_stream_partials("whole-line stream, 1 partial line in 20");
     flush_lines();
 
     drain_order_steps();
@@ -1747,6 +1868,108 @@ module wcb_tb;
     wait_dram(w2, 40);
   endtask
 
+  // Tracker full, snoop S0 of line X among its entries. A second snoop S1 of
+  // X waits at the snoop port and a lookup of X is taken behind it. S0's
+  // BIRsp frees its entry, S1 takes a tracker entry, and S1's BIRsp is held
+  // for 200 cycles after a write-back to X. The lookup must wait for S1's
+  // BIRsp and for the write-back that it releases.
+  //
+  // With held_write, a write to X is held under S0. With skid_offset of 0 or
+  // more, S1 waits in the skid register behind a snoop of line Y, whose
+  // earlier snoop's BIRsp is sent in cycle b and frees the entry that the
+  // head snoop takes. The lookup is taken in cycle b + skid_offset, and the
+  // cycle in which S1 moves to the head is read from snp_ready, which rises
+  // in the cycle after.
+  task automatic lookup_across_freed_entry(bit held_write, int skid_offset, output longint move_gap);
+    bit [45:0] line = fresh_line();
+    bit [45:0] other = fresh_line();
+    int        fillers[$];
+    int        s0, s1, y0, y1, w0, w1, done_before;
+    longint    b, t, moved;
+    bit        early;
+    string     trial;
+    trial = "lookup behind a waiting snoop";
+    if (held_write) trial = {trial, ", held write under S0"};
+    if (skid_offset >= 0) trial = {trial, $sformatf(", S1 in the skid, lookup %0d cycles after the BIRsp of Y", skid_offset)};
+    move_gap = -99;
+
+    // Tracker full
+    s0 = send_snoop(line, 1);
+    wait_snoop_seen(s0);
+    if (held_write) begin
+      w0 = send_write(line, sparse_enable(3));
+      wait_ndr(w0);
+    end
+    if (skid_offset >= 0) begin
+      y0 = send_snoop(other, 1);
+      wait_snoop_seen(y0);
+    end
+    fill_tracker(fillers);
+    wait_cycles(4);
+
+    // S1 waits at the port, the lookup behind it
+    if (skid_offset >= 0) begin
+      y1 = send_snoop(other, 1, cycle + 4);
+      s1 = send_snoop(line, 1, cycle + 5);
+    end else begin
+      s1 = send_snoop(line, 1, cycle + 4);
+    end
+    wait_cycles(12);
+    if (!snoop_by_id.exists(s1)) bench_fail($sformatf("bench: %s: S1 not accepted", trial));
+    if (skid_offset >= 0 && snp_ready) bench_fail($sformatf("bench: %s: snp_ready high with S1 in the skid", trial));
+    done_before = lookups_done;
+    moved = -1;
+    if (skid_offset >= 0) begin
+      b = cycle + 4;
+      void'(send_birsp(snoop_of(y0).bitag, 4'h0, b));
+      t = b + skid_offset;
+    end else begin
+      t = cycle + 4;
+    end
+    send_lookup(line, 1, t);
+    while (cycle < t + 12) begin
+      @(negedge clk);
+      if (skid_offset >= 0 && moved < 0 && snp_ready) moved = cycle;
+    end
+    if (lookup_taken_cycle != t) bench_fail($sformatf("bench: %s: lookup taken in cycle %0d for %0d", trial, lookup_taken_cycle, t));
+    if (skid_offset >= 0) begin
+      move_gap = moved - t;
+      $display("NOTE %s: lookup taken in cycle %0d, S1 moved to the head in cycle %0d (compare in %0d)", trial, t, moved, t + 1);
+    end
+    if (lookups_done != done_before)
+      bench_fail($sformatf("%s: lookup taken in cycle %0d done in cycle %0d with S0 of its line still waiting for its BIRsp",
+                           trial, t, lookup_done_cycle));
+
+    // S0's BIRsp frees its entry and S1 is decided
+    answer(s0, 3);
+    if (held_write) wait_dram(w0, 100);
+    wait_snoop_seen(s1);
+    $display("NOTE %s: S0 on tracker entry %0d, S1 on entry %0d, BISnp of S1 in cycle %0d", trial,
+             snoop_of(s0).bitag[11:7], snoop_of(s1).bitag[11:7], snoop_of(s1).seen_cycle);
+
+    // Write-back held under S1, BIRsp held back
+    w1 = send_write(line, sparse_enable(3));
+    wait_ndr(w1);
+    wait_cycles(200);
+    early = lookups_done != done_before;
+    if (early)
+      bench_fail($sformatf("%s: lookup taken in cycle %0d done in cycle %0d; S0's BIRsp in cycle %0d, BISnp of S1 in cycle %0d, S1's BIRsp not sent",
+                           trial, t, lookup_done_cycle, snoop_of(s0).birsp_cycle, snoop_of(s1).seen_cycle));
+    answer(s1, 3);
+    wait_lookups(done_before + 1, 100);
+    if (!early && !(write_of(w1).dram_cycle >= 0 && write_of(w1).dram_cycle < lookup_done_cycle))
+      bench_fail($sformatf("%s: lookup done in cycle %0d, S1's BIRsp in cycle %0d, its write-back on the DRAM port in cycle %0d",
+                           trial, lookup_done_cycle, snoop_of(s1).birsp_cycle, write_of(w1).dram_cycle));
+    wait_dram(w1, 40);
+
+    // Every other snoop answered
+    if (skid_offset >= 0) begin
+      wait_snoop_seen(y1);
+      fillers.push_back(y1);
+    end
+    foreach (fillers[i]) answer(fillers[i], 3);
+  endtask
+
   // 4. Snoops against open, draining and held lines
   task automatic test_snoop();
     bit [45:0] line;
@@ -1755,6 +1978,8 @@ module wcb_tb;
     int        snoop_ids[$];
     int        held[$];
     bit [45:0] sweep_lines[$];
+    longint    gap;
+    bit        hit;
     set_register(REG_IDLE_TIMEOUT, 0);
     auto_birsp = 0;
 
@@ -1763,6 +1988,16 @@ module wcb_tb;
     for (int gap = 1; gap >= -1; gap--) lookup_behind_full_tracker(gap, held);
     foreach (held[i]) answer(held[i], 3);
     lookup_behind_second_snoop();
+
+    // Lookup bits across a tracker entry freed while a snoop of its line waits
+    lookup_across_freed_entry(0, -1, gap);
+    lookup_across_freed_entry(1, -1, gap);
+    hit = 0;
+    for (int offset = 0; offset <= 4; offset++) begin
+      lookup_across_freed_entry(0, offset, gap);
+      if (gap == 1) hit = 1;
+    end
+    if (!hit) bench_fail("bench: no lookup compare met the move of S1 from the skid to the head");
 
     // Open line: its write drains ahead of the BISnp
     line = fresh_line();
@@ -2136,6 +2371,9 @@ module wcb_tb;
     // Back-to-back ring reads across a core reset
     ring_reads_across_reset();
 
+    // Ring read of a written register swept across the fall of rst_n
+    ring_read_core_reset_sweep();
+
     // Traffic again, then a last reset with every input held
     gen_mode = GEN_MIXED;
     flit_ready_percent = 100;
@@ -2217,6 +2455,69 @@ module wcb_tb;
     end
     wait_recovered();
     wait_cycles(60);
+  endtask
+
+  // A read of IDLE_TIMEOUT, set to 100, and a 2 ns rst_n pulse that falls
+  // offset after the node takes the read. The packet is queued just after a
+  // ring_clk edge, so the driver presents it on the next edge and the node
+  // takes it on the one after, 19 ns on.
+  task automatic ring_read_meets_core_reset(realtime offset, output byte outcome);
+    ring_item_t item;
+    realtime    taken_at;
+    realtime    fall_at;
+    bit [47:0]  response;
+    int         waited = 0;
+    string      trial;
+    outcome = "x";
+    set_register(REG_IDLE_TIMEOUT, 100);
+    @(posedge ring_clk);
+    #1.0;
+    item.id = next_ring_id++;
+    item.packet = ring_packet(NODE, KIND_READ, 1'b0, REG_IDLE_TIMEOUT, 32'h0);
+    ring_queue.push_back(item);
+    fall_at = $realtime + 19.0 + offset;
+    fork
+      begin
+        #(19.0 + offset);
+        core_reset_pulse(2.0);
+      end
+    join_none
+    wait_ring_taken(item.packet);
+    taken_at = $realtime;
+    while (!ring_response_by_id.exists(item.id)) begin
+      @(posedge ring_clk);
+      if (++waited > 500) begin
+        bench_fail("ring read that met a core reset got no response");
+        return;
+      end
+    end
+    response = ring_response_by_id[item.id];
+    while ($realtime < fall_at + 3.0 || core_pulse_busy) @(negedge clk);
+    wait_recovered();
+    trial = $sformatf("ring read of IDLE_TIMEOUT taken at %0.1f ns, rst_n fell at %0.1f ns (%0.1f ns after the take)",
+                      taken_at, fall_at, fall_at - taken_at);
+    if (!response[39] && response[31:0] == 100) begin
+      outcome = "n";
+    end else if (response[39] && response[31:0] == 0) begin
+      outcome = "e";
+    end else if (!response[39] && response[31:0] == 32'(IDLE_TIMEOUT_RESET)) begin
+      bench_fail($sformatf("%s: answered with the reset value %0d and the error flag clear", trial, response[31:0]));
+    end else begin
+      bench_fail($sformatf("%s: answered %012h, expected 100 or the error flag with zero data", trial, response));
+    end
+  endtask
+
+  // Outcomes in order of the fall, from 10 ns before the take: n for 100,
+  // e for the error flag, x for anything else
+  task automatic ring_read_core_reset_sweep();
+    string outcomes = "";
+    byte   outcome;
+    for (int step = 0; step <= 40; step++) begin
+      ring_read_meets_core_reset(-10.0 + step, outcome);
+      outcomes = $sformatf("%s%c", outcomes, outcome);
+    end
+    $display("NOTE ring reads of IDLE_TIMEOUT with rst_n falling -10 to 30 ns from the take: %s", outcomes);
+    set_register(REG_IDLE_TIMEOUT, 100);
   endtask
 
   task automatic ring_reads_across_reset();
@@ -2627,6 +2928,7 @@ module wcb_tb;
 
     // Ring resets alone that meet accesses of this node
     ring_reset_response_sweep();
+    ring_reset_read_sweep();
     finish_test();
   endtask
 
@@ -2646,7 +2948,7 @@ module wcb_tb;
   // own. The monitor checks any response that still leaves, so a response
   // that is sent must carry the register's value and the right error flag.
   task automatic ring_reset_after_take(bit [1:0] kind, bit [6:0] addr, bit [31:0] value, realtime delay, realtime width,
-                                       output bit answered);
+                                       output bit answered, output bit [47:0] response);
     ring_item_t item;
     item.id = next_ring_id++;
     item.packet = ring_packet(NODE, kind, 1'b0, addr, value);
@@ -2655,6 +2957,7 @@ module wcb_tb;
     #(delay);
     ring_reset_pulse(width);
     answered = ring_response_by_id.exists(item.id);
+    response = answered ? ring_response_by_id[item.id] : '0;
   endtask
 
   // Reads of ID, IDLE_TIMEOUT and an unmapped address, and a write to the
@@ -2665,15 +2968,41 @@ module wcb_tb;
     bit [6:0]  addrs[4] = '{REG_ID, REG_IDLE_TIMEOUT, 7'h07, REG_ID};
     int        answered_count = 0;
     bit        answered;
+    bit [47:0] response;
     realtime   delay;
     realtime   width;
     for (int trial = 0; trial < 160; trial++) begin
       delay = 15.0 + 0.0625 * ((trial * 37) % 160);
       width = 12.0 + 0.5 * (trial % 17);
-      ring_reset_after_take(kinds[trial % 4], addrs[trial % 4], 32'h0000_5A5A, delay, width, answered);
+      ring_reset_after_take(kinds[trial % 4], addrs[trial % 4], 32'h0000_5A5A, delay, width, answered, response);
       if (answered) answered_count++;
     end
     $display("NOTE ring resets after a request was taken: %0d of 160 requests answered", answered_count);
+  endtask
+
+  // Reads of IDLE_TIMEOUT, set to 100, each cut by a ring reset of 12 ns
+  // that falls 0 to 40 ns after the node takes it, in 1 ns steps. A response
+  // that leaves must carry 100 with the error flag clear.
+  task automatic ring_reset_read_sweep();
+    int        answered_count = 0;
+    bit        answered;
+    bit [47:0] response;
+    bit [31:0] data;
+    string     outcomes = "";
+    set_register(REG_IDLE_TIMEOUT, 100);
+    for (int step = 0; step <= 40; step++) begin
+      ring_reset_after_take(KIND_READ, REG_IDLE_TIMEOUT, 32'h0, 1.0 * step, 12.0, answered, response);
+      outcomes = $sformatf("%s%s", outcomes, answered ? "a" : "-");
+      if (!answered) continue;
+      answered_count++;
+      if (response[39] || response[31:0] != 100)
+        bench_fail($sformatf("ring read of IDLE_TIMEOUT cut by a ring reset %0d ns after its take answered %012h, expected 100 without the error flag",
+                             step, response));
+    end
+    $display("NOTE ring resets 0 to 40 ns after a read of IDLE_TIMEOUT was taken: %0d of 41 reads answered (%s)", answered_count, outcomes);
+    get_register(REG_IDLE_TIMEOUT, data);
+    if (data != 100) bench_fail($sformatf("IDLE_TIMEOUT reads %0d after ring resets alone, was 100", data));
+    set_register(REG_IDLE_TIMEOUT, 64);
   endtask
 
   // A ring write of 0x15 to HIGH_WATER, and a ring reset that falls delay
