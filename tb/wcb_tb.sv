@@ -143,6 +143,12 @@ module wcb_tb;
   string     test_name = "mixed";
   int        seed = 1;
 
+  // Delay of a forked reset pulse. The forked block reads it here rather
+  // than from its task, because a fork that reads a task's variables kept
+  // the bench from being inlined into the simulator's top, and the C++
+  // compiler then took 25 minutes over it.
+  realtime   pulse_delay;
+
   typedef struct {
     int          id;
     bit [45:0]   addr;
@@ -2476,9 +2482,10 @@ module wcb_tb;
     item.packet = ring_packet(NODE, KIND_READ, 1'b0, REG_IDLE_TIMEOUT, 32'h0);
     ring_queue.push_back(item);
     fall_at = $realtime + 19.0 + offset;
+    pulse_delay = 19.0 + offset;
     fork
       begin
-        #(19.0 + offset);
+        #(pulse_delay);
         core_reset_pulse(2.0);
       end
     join_none
