@@ -5,7 +5,10 @@ Sliven-WCB Design Review
 The plan of Sliven-WCB was reviewed against its requirements before any
 design work, reviewed again after the first fixes, and reviewed a third time
 after it was changed for the lookup port, two NDRs per completion queue row,
-sequence stamps and the held core reset. Each review read only the
+sequence stamps and the held core reset. A fourth review covered the drain
+of the oldest lines, the lookup's wait for snoops in the snoop port, the
+epoch's overlap rule and the ring reset of the register handshake, after
+the RTL was mended for four faults seen at the ports. Each review read only the
 requirements and the plan as it then stood, recomputed the budgets by hand
 and worked concrete cases through the design step by step. The cases covered
 area and pin counts against the floorplan, timing budgets across boundaries
@@ -13,8 +16,12 @@ and corners, the clock and power plans, and the block's own ordering and
 reset hazards. Nothing was run. Only faults that could be shown with a
 failing case were kept.
 
-Rows R1 to R10 come from the first review, rows S1 to S5 from the second and
-rows T1 to T15 from the third. Rows M1 to M3 are the counterexamples that the
+Rows R1 to R10 come from the first review, rows S1 to S5 from the second,
+rows T1 to T15 from the third and rows U1 to U10 from the fourth, which read
+the requirements, the specification and the interface document of commit
+004d3f3 and worked its cases by hand. Its rows are covered by the bench of
+commit 87bd745, whose runs pass on the RTL of commit 2061aca; U2's test also
+fails on the RTL of commit 438b462, as stated in its row. Rows M1 to M3 are the counterexamples that the
 protocol models found against the specification or its environment (spec
 2.15). Every fix is now part of the specification (spec) or the interface
 document (interface) at the section named. The last column names the
@@ -180,4 +187,58 @@ are listed below.
 | write-back's NDR     | lookup completes before the        |          | after the NDR of its           | backpressure (passes)  |
 |                      | write-back is decided, so the      |          | write-back (interface 10)      |                        |
 |                      | engine reads the old line.         |          |                                |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U1. Full-line writes | One partial new line, then full-   | minor    | None needed: each partial      | partial (passes, one   |
+|                      | line writes to new lines at one    |          | line's own cycle leaves no new | partial line in 20,    |
+|                      | per cycle: the aged line waits     |          | whole line, so the aged line   | rwd_ready never low)   |
+|                      | behind priority 2 and the window   |          | drains then; the window stays  |                        |
+|                      | fills while entries are free.      |          | at 125                         |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U2. Runs of closed   | A partial new-line stream with     | serious  | Any OPEN entry drains when the | partial (passes; fails |
+| numbers cost drains  | three full-line writes in every    |          | oldest number and the two      | on 438b462 with 970    |
+|                      | 100: each run of closed numbers    |          | after it have closed, above    | per window)            |
+|                      | loses one or two oldest-line       |          | the mark or with a write       |                        |
+|                      | choices, and 970 writes are taken  |          | waiting (spec 2.8)             |                        |
+|                      | in 1,000 cycles.                   |          |                                |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U3. Lookup bit of a  | A waiting snoop of the line takes  | minor    | A freed entry is allocated no  | snoop (passes, 7       |
+| freed tracker entry  | the tracker entry that a BIRsp     |          | earlier than the next cycle,   | trials)                |
+|                      | frees in the same cycle, and the   |          | and a bit set in a skid-to-    |                        |
+|                      | clear wins over the snoop's lookup |          | head move moves with the snoop |                        |
+|                      | bit.                               |          | (spec 2.9)                     |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U4. Idle bound       | A write that waits in the port, a  | minor    | Bound taken with the value at  | not tested; the idle   |
+|                      | line written while IDLE_TIMEOUT    |          | the write, from the transfer   | drain of partial is    |
+|                      | was 0, and four lines that expire  |          | of a write that did not wait,  | from a write that does |
+|                      | together each pass the             |          | and from the NDR beat          | not wait               |
+|                      | IDLE_TIMEOUT+7 bound.              |          | (interface 4.9)                |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U5. Window stall     | Specification 2.2, 2.4 and 2.8     | minor    | Every allocation stalls while  | not tested; the RTL's  |
+| stated three ways    | disagree on whether HELD           |          | 126 numbers are outstanding,   | single stall condition |
+|                      | allocations stall on the window.   |          | and HELD entries take no       | was read               |
+|                      |                                    |          | number (spec 2.2, 2.4, 2.8)    |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U6. First lookup row | A lookup of a line with no entry   | minor    | First row excludes a waiting   | snoop (passes)         |
+|                      | but a waiting snoop: the first row |          | snoop (interface 9.3)          |                        |
+|                      | of interface 9.3 gives t+3, the    |          |                                |                        |
+|                      | waiting-snoop row waits.           |          |                                |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U7. Overlap rule     | A 5 ns ring pulse inside rst_n     | minor    | Overlap of at least 1 ns with  | ring_reset (passes,    |
+|                      | resets the epoch but not the node; |          | a full ring pulse is both      | pins apart by 3 ns or  |
+|                      | pins that miss by 20 ps can be     |          | together, shorter ones or near | more); near misses not |
+|                      | taken as an overlap.               |          | misses either way (interface   | tested                 |
+|                      |                                    |          | 8.1)                           |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U8. Reset entry      | A packet for another node taken    | minor    | A transfer in those cycles can | not tested             |
+|                      | just before the ring reset takes   |          | be lost or completed           |                        |
+|                      | effect is forwarded.               |          | (interface 8.1)                |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U9. Handshake reset  | The clk side enters and leaves     | minor    | Order stated as it is, within  | registers (passes, 41  |
+| order                | reset up to one ring_clk period    |          | a ring_clk cycle of the node   | ring resets 0 to 40 ns |
+|                      | before the node, against the order |          | (spec 2.12, 4.2)               | after the take)        |
+|                      | stated.                            |          |                                |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| U10. Acknowledge in  | A read acknowledged during a core  | minor    | None needed: the acknowledge   | core_reset (passes, 41 |
+| a core reset         | reset would carry the reset value  |          | rises only while the core is   | rst_n falls in 1 ns    |
+|                      | 64.                                |          | out of reset (spec 2.12)       | steps)                 |
 +----------------------+------------------------------------+----------+--------------------------------+------------------------+
