@@ -69,3 +69,5 @@ route-10,fd68819,make signoff (from the ECO stage),3.9,0,8.1,0,0,10346,"make sig
 signoff-14,fd68819,signoff,3.9,0,8.1,0,0,10346,"inside route-10: SIGNOFF PASS wcb: 28 passed; every report.json figure equals signoff-13's but the RTL simulation's time"
 route-11,853f6af,make signoff (clean checkout; unfinished),,,,0,0,,"one make signoff from a clean checkout of 853f6af on a new machine about 2.5 times slower per stage: 5+29+25.5+40.5 min to global route, detailed route 212 min (router 12616 s, peak 26.2 GB) with route-9's counts at every pass (19450/2613/1740/64/8/8/0); final step running at the last commit, sign-off and own checks not reached"
 route-12,5f142d3,make signoff (clean checkout; stopped),-7.8,-223,,,,,"first layout of the mended RTL (438b462): placed WNS -7.8 ps; stopped in the clock tree stage because the drain was changed again (2061aca) after the design review found runs of closed numbers costing drains"
+route-13,2061aca,make signoff (clean checkout),20.1,0,2.3,0,0,10550,"one make signoff from a clean checkout of 2061aca (mended RTL), 177 min, exit 2: SIGNOFF FAIL on goals (die area 22061 um2 against 21572; the outline follows the synthesized area, 55573 cells) and record (figures moved with the RTL); own checks 6 of 7 (views outline); DR 20900/2684/1757/26/6/6/0; ECO 1 hold flavour swap"
+function-6,2061aca,bench,,,,,,,"tests of four RTL faults fail on 12d39d6 (partial writes 556 per 1000 cycles, lookup behind a waiting snoop, epoch cleared by a ring reset in the hold, ring responses from cleared flops) and pass on 2061aca; closed-number runs 970 per 1000 on 438b462; bench build 1715 s cut to 96 s"
