@@ -195,11 +195,11 @@ are listed below.
 |                      | fills while entries are free.      |          | at 125                         |                        |
 +----------------------+------------------------------------+----------+--------------------------------+------------------------+
 | U2. Runs of closed   | A partial new-line stream with     | serious  | Any OPEN entry drains when the | partial (passes; fails |
-| numbers cost drains  | three full-line writes in every    |          | oldest number and the two      | on 438b462 with 970    |
-|                      | 100: each run of closed numbers    |          | after it have closed, above    | per window)            |
-|                      | loses one or two oldest-line       |          | the mark or with a write       |                        |
-|                      | choices, and 970 writes are taken  |          | waiting (spec 2.8)             |                        |
-|                      | in 1,000 cycles.                   |          |                                |                        |
+| numbers cost drains  | three full-line writes in every    |          | selected oldest entry cannot   | on 438b462 with 970    |
+|                      | 100: each run of closed numbers    |          | be taken, above the mark or    | per window)            |
+|                      | loses one or two oldest-line       |          | with a write waiting, so a     |                        |
+|                      | choices, and 970 writes are taken  |          | closed number can let one line |                        |
+|                      | in 1,000 cycles.                   |          | leave out of order (spec 2.8)  |                        |
 +----------------------+------------------------------------+----------+--------------------------------+------------------------+
 | U3. Lookup bit of a  | A waiting snoop of the line takes  | minor    | A freed entry is allocated no  | snoop (passes, 7       |
 | freed tracker entry  | the tracker entry that a BIRsp     |          | earlier than the next cycle,   | trials)                |

@@ -419,8 +419,9 @@ otherwise stays in the block.
    while it stayed open. Up to five more of the oldest open lines can drain
    than the excess, because a chosen line stays live until DRAM accepts
    it. While the live entries exceed ``HIGH_WATER`` or a write waits,
-   another open line can drain in place of the oldest ones once their
-   sequence numbers have closed (specification 2.8).
+   another open line can drain in place of the oldest one when that cannot
+   be taken, so each line that left by another rule can let one line leave
+   out of allocation order (specification 2.8).
 5. ``CONTROL`` bit 0 (flush) is set.
 
 

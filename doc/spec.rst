@@ -366,7 +366,7 @@ Priority  Entries
 4         The oldest ``OPEN`` entry, while the live entries exceed
           ``HIGH_WATER``, while a write waits for a free entry, or once 95
           later ``OPEN`` entries have been allocated. In the first two
-          cases another ``OPEN`` entry when the oldest numbers have closed
+          cases another ``OPEN`` entry when the oldest cannot be taken
 5         Every ``OPEN`` entry, while ``CONTROL.flush`` is set
 ========  ====================================================================
 
@@ -381,14 +381,16 @@ outstanding, so numbers never alias.
 The candidates are registered before the choice, so the entries that hold
 the two numbers after the oldest pointer are registered beside the oldest
 entry. The choice takes the next of them in the cycle after the pointer
-moves, and in a cycle in which the oldest entry was chosen by another
-priority in the cycle before. When none of the three can be taken because
-their numbers have closed, and the live entries exceed ``HIGH_WATER`` or a
-write waits for a free entry, any ``OPEN`` entry is chosen in their place.
-An aged entry drains alone. Only a choice of the oldest entry or the one
-after it moves the pointer, so the pointer never passes an ``OPEN`` entry.
-The oldest entries therefore drain one per cycle, and a run of closed
-numbers costs no drain, which matches a write per cycle to new lines. The high-water compare
+moves, and the one after it when the oldest entry was chosen, by any
+priority, in the cycle before. When the entry so selected cannot be taken,
+because its number has closed or it waits for an older entry of its line,
+any ``OPEN`` entry is chosen in its place while the live entries exceed
+``HIGH_WATER`` or a write waits for a free entry. An aged entry drains
+alone. Only a choice of the selected entry moves the pointer, so the
+pointer never passes an ``OPEN`` entry. The oldest entries therefore drain
+one per cycle, and a run of closed numbers costs no drain, which matches a
+write per cycle to new lines. Each closed number can let one line leave out
+of allocation order. The high-water compare
 takes the live count of the current cycle, including the allocation and
 the DRAM acceptance of the cycle before. A chosen entry stays live until
 DRAM accepts it, so up to five more of the oldest entries drain than the
