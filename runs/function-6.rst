@@ -66,19 +66,33 @@ Function checks
 
 =============================  ===================  ===================
 Check                          2061aca, bench of    2061aca, bench of
-                               a91ce59              87bd745
+                               a91ce59              87bd745 (signoff-15)
 =============================  ===================  ===================
 Bench runs                     12 of 12             12 of 12
-Coverage                       passes               passes
-Mutants, all                   29 of 30             see below
-Control draw                   20 of 20             see below
+Coverage                       passes               99.6% lines,
+                                                    98.7% branches
+Mutants, all                   29 of 30             29 of 30
+Control draw                   20 of 20             20 of 20
 =============================  ===================  ===================
 
-The survivor at a91ce59's bench was ``u_combine.oldest_moved_q`` stuck at
-0. With the pointer's move ignored, the drain still takes the right line
-after a pick, through the rule for an oldest line picked in the cycle
-before, and after a closed number it takes any open line, so no window
-count moved. The drain-order check of the partial run was extended for it.
+Both benches leave one survivor, ``u_combine.oldest_moved_q`` stuck at 0
+(29 of 30 caught, within the bars). With the pointer's move ignored, the
+drain still takes the right line after a pick, through the rule for an
+oldest line picked in the cycle before, and after a closed number it takes
+any open line, so no window count moves. A drain-order check written for
+it from the wording of specification 2.8 at commit 7e145e5 (no line out of
+allocation order while one of the two numbers after a closed one is open)
+failed on 2061aca with ten lines out of order, for example:
+
+.. code-block:: text
+
+   MISMATCH cycle 15792: single closed numbers: line 77 of the allocation order drained while line 72 was the oldest open line
+
+The RTL takes any open line when the entry selected for the pointer cannot
+be taken, so each closed number can let one line leave out of order. The
+specification now says so (commit 74db08f). The check was not committed in
+that form, and a check of the rule as now stated is not written, so the
+survivor stands.
 
 The tests added for the design review made the bench take 1,715 s to build
 and run, because a forked block that read its task's variables kept the

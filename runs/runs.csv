@@ -71,3 +71,5 @@ route-11,853f6af,make signoff (clean checkout; unfinished),,,,0,0,,"one make sig
 route-12,5f142d3,make signoff (clean checkout; stopped),-7.8,-223,,,,,"first layout of the mended RTL (438b462): placed WNS -7.8 ps; stopped in the clock tree stage because the drain was changed again (2061aca) after the design review found runs of closed numbers costing drains"
 route-13,2061aca,make signoff (clean checkout),20.1,0,2.3,0,0,10550,"one make signoff from a clean checkout of 2061aca (mended RTL), 177 min, exit 2: SIGNOFF FAIL on goals (die area 22061 um2 against 21572; the outline follows the synthesized area, 55573 cells) and record (figures moved with the RTL); own checks 6 of 7 (views outline); DR 20900/2684/1757/26/6/6/0; ECO 1 hold flavour swap"
 function-6,2061aca,bench,,,,,,,"tests of four RTL faults fail on 12d39d6 (partial writes 556 per 1000 cycles, lookup behind a waiting snoop, epoch cleared by a ring reset in the hold, ring responses from cleared flops) and pass on 2061aca; closed-number runs 970 per 1000 on 438b462; bench build 1715 s cut to 96 s"
+signoff-15,74db08f,signoff (--record),20.1,0,2.3,0,0,10550,"sign-off command on route-13's database in its checkout at 74db08f (bench with the review's tests, documents, pending list; feed points of 1d17e4d) with the figure record renewed: SIGNOFF OPEN wcb: 26 passed; open: goals (die area 22061 um2, pending); mutants 29 of 30 (survivor u_combine.oldest_moved_q stuck at 0), coverage 99.6/98.7%"
+ci-15,1d17e4d,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME: ci: 9 passed, 1 failed (views-check-fails: the good abstract of the placed database fails the outline item, from the die area miss)"

@@ -7,82 +7,73 @@ buffer, drains them to the DRAM controller, returns NDR completions in
 tracker until the host's BIRsp returns, ordering each snoop against the writes
 to its line. A lookup port lets the DRAM controller wait for buffered writes
 and open snoops of a line before any other access to it. The block is flat in
-ASAP7 at 1.1 GHz, with 53,500 cells after synthesis and twelve register-file
+ASAP7 at 1.1 GHz, with 55,600 cells after synthesis and twelve register-file
 macros.
 
 ![Routed layout](doc/routed.png)
 
-The picture shows the routed design of runs `route-8` and `route-9`
-(commits f1376a4 and 17831f4, whose routed DEF is the same file; after
-the ECO stage, which swapped two cells' threshold voltage and rerouted
-nothing): the nine line-store macros in three columns east of centre, the
-completion and snoop queue macros in the west band and the
+The picture shows the routed design of run `route-13` (commit 2061aca,
+after the ECO stage, which swapped one cell's threshold voltage and
+rerouted nothing): the nine line-store macros in three columns east of
+centre, the completion and snoop queue macros in the west band and the
 tracker payload macro in the north band, drawn with the M5 to M7 straps
 and signal wires.
 
 ## Status
 
-**Signed off by run `route-9`: one `make signoff` from a clean checkout
-of commit 17831f4 gives SIGNOFF PASS and passes the project's own
-checks.** The head changes only the ECO stage's path for added cells
-after it (commit fd68819, run `eco-11`), and `make signoff` at fd68819,
-restarted from the ECO stage in route-9's checkout (run `route-10`),
-rebuilt the same database and gave SIGNOFF PASS again, with the own
-checks passing.
+**Not signed off.** The RTL was mended for four faults seen at the ports
+(commits 438b462 and 2061aca, run `function-6`), and the mended design was
+laid out again from synthesis. Its die is 2.3% over the outline goal, which
+stands in `signoff/pending`; every other check of the sign-off command and
+every other target passes on that layout.
 
-- Run `route-9` is one `make signoff` from a clean checkout of commit
-  17831f4 (empty `build/`, 8 threads, started once as one command), which
-  exited with status 0 after 178 minutes with:
+- Run `route-13` is one `make signoff` from a clean checkout of commit
+  2061aca (empty `build/`, 8 threads, started once as one command). It
+  exited with status 2 after 177 minutes with `SIGNOFF FAIL wcb: 26
+  passed; failed: goals, record`, and the own checks gave 6 passed, 1
+  failed. `goals` failed on the die area alone (22,061 um2 against 21,572),
+  and `record` because the figures moved with the RTL. The own check that
+  failed is the view check's outline, which holds the LEF and GDS to the
+  same goal.
+- Run `signoff-15` is the sign-off command again on route-13's database,
+  in its checkout brought to commit 74db08f (with the feed points of commit 1d17e4d, which `make signoff` had regenerated for the new die), which changes only
+  the bench, the documents, the pending list and the run records, with the
+  figure record renewed (`--record`). It gave `SIGNOFF OPEN wcb: 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and the
+  own checks gave 6 passed, 1 failed (the view check's outline, in the
+  pending list).
 
-```
-SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-own checks: 7 passed, 0 failed
-```
+The outline is sized from the synthesized area for 56% starting
+utilization. The mended RTL has 55,573 cells after synthesis against 53,492
+at the freeze, mainly the drain candidates of the numbers after the oldest
+pointer and of any open line, so the die grew from 129.276 x 166.860 um to
+130.734 x 168.750 um. Keeping the frozen die, which would start at about
+58%, or making the candidate logic smaller has not been tried, and each is
+a new run from synthesis.
 
-  `lock` has nothing to compare in a clone outside the project's working
-  folder; `signoff lock` in the working folder passes.
-- It repeats run `route-8` (commit f1376a4) exactly: the routed
-  database's DEF is the same file, so every figure below equals route-8's,
-  and the layout picture `doc/routed.png`, drawn from route-8's DEF, is
-  this database. The ECO stage closed the routed setup miss (-4.58 to
-  +3.93 ps at SS) by two flavour swaps without routing.
-- Commit fd68819 changed the ECO stage: every wire is held off its net
-  while a stock repair or the incremental global route's end runs, so
-  that only the nets that a repair changed are routed again, and the
-  flavour swaps are repeated on the routed database's own extraction
-  after the stage's route. On drt-3's routed database with three hold
-  buffers forced in (run `eco-11`) the stage routed 6 nets in place of 76,
-  with 0 router violations, complete parasitics and setup at SS +3.91 ps
-  after the route (against -4.43 ps in run `eco-10`), and the sign-off
-  command's LVS, routing and DRC checks passed on that trial's layout. The
-  flow's own runs take the path without routing, which the change leaves
-  as it was.
-
-The pending list (`signoff/pending`) is empty. Both modes are timed at SS,
-TT and FF, the die meets the outline goal and the grid is as sized. The
-figures below come from runs `route-9` and `signoff-13` (commit
-17831f4); route-8 and signoff-12 gave the same.
+The figures below come from runs `route-13` and `signoff-15`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Write throughput (workload) | at least 1000 per 1000 cycles | 1000 | signoff-13 | met |
-| Flit throughput (workload) | at least 250 per 1000 cycles | 250 | signoff-13 | met |
-| Completion latency without contention | at most 14 cycles | 8 | signoff-13 | met |
-| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-13 | met |
-| Line and branch coverage | at least 90% | 99.4% lines, 98.6% branches | signoff-13 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-13 | met |
-| Die area (outline goal) | at most 21,572 um2 | 21,571 um2 (129.276 x 166.860 um) | signoff-13 | met |
-| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-9 | met |
-| Setup, routed, both modes, SS, TT and FF | no negative slack | +3.9 ps at SS (TT +128.4, FF +171.5), after two ECO flavour swaps | signoff-13 | met |
-| Hold, routed, both modes, SS, TT and FF | no negative slack | +8.1 ps at FF, +24.2 ps at SS, +16.0 ps at TT | signoff-13 | met |
-| Slew, capacitance, fanout | within Liberty's limits | no pin over (worst slew 280.3 ps at SS against 320) | signoff-13 | met |
-| Clock-pin slew | at most 60 ps at TT | 23.6 ps at the registers | signoff-13 | met |
-| Port registers from their mean | at most 45.5 ps (5% of the period) | 35.4 ps at SS (0 of 3,050 over), 27.4 ps at TT, 23.4 ps at FF | signoff-13 | met |
-| Clock tree targets of the specification (own clock report) | port registers within 40 ps; clock-pin slew 80, 55 and 45 ps at SS, TT and FF | port registers within -37.8 to +29.6 ps (SS); clock-pin slew 49.9, 35.8 and 28.5 ps (a macro clock pin) | route-9 | met |
-| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.25% at 69.23 mW (1.57% at 1.25 times) | signoff-13 | met |
-| Crossings, equivalence, RTL match | clean | clean | signoff-13 | met |
-| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | signoff-13 | met |
-| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-9 | met |
+| Write throughput (workload run: whole lines to new lines) | at least 1000 per 1000 cycles | 1000 | signoff-15 | met |
+| Partial-write throughput (partial run: partial writes to new lines, and new lines mixed with merges, lower window) | at least 1000 per 1000 cycles | 1000 | signoff-15 | met |
+| Flit throughput (workload run) | at least 250 per 1000 cycles | 250 | signoff-15 | met |
+| Completion latency without contention | at most 14 cycles | 8 | signoff-15 | met |
+| Bench runs, RTL and netlists | every run passes | 16 of 16 bench items; gate simulation 24 of 24 items | signoff-15 | met |
+| Line and branch coverage | at least 90% | 99.6% lines, 98.7% branches | signoff-15 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff-15 | met |
+| Die area (outline goal) | at most 21,572 um2 | 22,061 um2 (130.734 x 168.750 um) | route-13 | **missed** (pending) |
+| Starting utilization | 56% | 56.6% at global placement (floorplan check) | route-13 | met |
+| Setup, routed, both modes, SS, TT and FF | no negative slack | +20.1 ps at SS (TT +124.1, FF +174.9) | route-13 | met |
+| Hold, routed, both modes, SS, TT and FF | no negative slack | +2.3 ps at FF, +22.8 ps at SS, +15.0 ps at TT, after one ECO flavour swap | route-13 | met |
+| Slew, capacitance, fanout | within Liberty's limits | no pin over | route-13 | met |
+| Clock-pin slew | at most 60 ps at TT | 23.5 ps at the registers | route-13 | met |
+| Port registers from their mean | at most 45.5 ps (5% of the period) | 31.2 ps at SS | route-13 | met |
+| Clock tree targets of the specification (own clock report) | port registers within 40 ps; clock-pin slew 80, 55 and 45 ps at SS, TT and FF | port registers within -32.6 to +30.6 ps (SS); clock-pin slew 50.1, 36.0 and 28.7 ps (macro clock pins) | route-13 | met |
+| Static IR drop at the workload's peak power | at most 2.4% per rail (3% at 1.25 times) | 1.21% at 69.00 mW | route-13 | met |
+| Crossings, equivalence, RTL match | clean | clean | route-13 | met |
+| Routing, DRC and LVS | clean | clean (DRC on the windows that the command draws) | route-13 | met |
+| Scan shift through all nine chains | every chain | 9 of 9 on the routed netlist | route-13 | met |
+| Views read back (own check) | outline within the goal, pins, models, constraints | outline, extent and boundary over the goal; the other items pass | route-13 | **missed** (pending) |
 
 Power and drop are taken over the workload run's sustained window (1,215
 to 3,033 ns), which is the peak that the limits mean. The SRAM models carry
@@ -91,47 +82,38 @@ every power and IR figure here is an estimate.
 
 What is open, or met with little room:
 
-- The head's own one-command run from a clean checkout has not been
-  completed: route-9 is of 17831f4, and the head's ECO change was run from
-  the ECO stage on route-9's routed database (run `route-10`), not from
-  nothing. The stages before the ECO stage are the same files at both
-  commits. Run `route-11`, a `make signoff` from a clean checkout of
-  853f6af on a new, slower machine, repeated route-9's router counts at
-  every pass and had reached the final step after 5 h 12 min when the
-  files were last committed; its sign-off and own checks did not run.
-- Setup at SS is met by 3.9 ps, 1.9 ps above the ECO stage's margin, on
-  the drain's address index fanout into the head word registers
-  (`u_drain/address_index[1]` to `u_drain/head_word_q[586]`), after the
-  ECO stage made two of its cells faster; before the stage it missed by
-  4.58 ps (route-9's extraction). Hold at FF is met by 8.1 ps on the
-  input `rwd_data[229]` into the RwD skid.
-- The ECO stage's path for added or resized cells has run only in
-  trials with a forced hold margin (runs `eco-10` and `eco-11`), never
-  inside a `make signoff`, whose runs close by flavour swaps alone. In
-  run `eco-11` it routed the 6 changed nets clean (2 router passes, 15
-  minutes), kept setup (+3.93 ps before the route, +3.91 ps after), and
-  the sign-off command's LVS, routing and DRC checks passed on its
-  layout (DRC on the command's drawn windows; the other sign-off checks
-  were not run on it). The swaps that the stage repeats after its route
-  ran in a forced trial only (+3.93 to +10.88 ps by 8 swaps). The branch that
-  destroys the held wire of a net that a repair removed has not run. With
-  the clock tree's non-default rule taken off while the stage routes, the
-  nets that it routes keep only the default spacing from the tree's wires.
-- Run time. On this machine a full `make signoff` takes 178 minutes
-  (route-9; route-8 179), of which detailed routing takes 82 to 88; the
-  router's first pass leaves 19,450 violations spread over the
-  standard-cell areas. Runs `drt-1` and `drt-2` found no single cause:
-  the scan enable's pins draw twice their share, a third of the first
-  pass's violations on M3 and M4 lie next to the grid's via stacks from
-  the M2 rails to the M5 straps (single on-track cuts there gave no gain,
-  and a sparser grid would break the drop limit). Run `drt-3`'s layer
-  change, taken into the flow at f1376a4, cut the router's first pass
-  from 21,725 to 19,450 violations and the full run from 188 to 179
-  minutes. On a machine about twice as slow per thread (route-6's) the
-  whole would take about five and a half hours. On the machine of run
-  `route-11` (Intel Xeon at 2.00 GHz) each stage took 2 to 2.9 times as
-  long: 5 h 12 min to the end of detailed routing (212 min of it), so the
-  whole run would take about seven hours there.
+- The die area goal and the view check's outline, as above. The earlier
+  layout of record, run `route-9` (commit 17831f4, SIGNOFF PASS), is of
+  the RTL before the mends and is no longer the design.
+- Hold at FF is met by 2.3 ps after one ECO flavour swap (0.17 ps before
+  the stage).
+- CI (`bash .ci/run` in a fresh clone of commit 1d17e4d, with an empty
+  HOME) gives `ci: 9 passed, 1 failed`: the failing cases of the view
+  check need the good abstract, written from the placed database, to pass,
+  and its outline is over the die goal. This follows from the die area miss.
+- The mutant `u_combine.oldest_moved_q` stuck at 0 survives (29 of 30
+  caught, within the bars). A drain-order test written for it from the
+  earlier wording of specification 2.8 failed on the RTL of 2061aca: after
+  a closed number one line leaves out of allocation order, which the
+  specification now states. A test of the rule as now stated, which by
+  reasoning the mutant breaks (after a closed number it can let a second
+  line leave out of order), is not written yet.
+- The request-side hazard of the register crossing (a core sample that
+  mixes old and cleared packet bits) cannot be seen in the zero-delay
+  bench. The bench checks what the ports show, and the design's argument
+  is in specification 2.12 and the crossing reasons of the sign-off
+  configuration.
+- Rows U4, U5 and U8 of the design review (the idle drain bound, the
+  window stall, transfers in the cycles before a domain enters reset)
+  changed only the documents and have no test; U7's near misses of the
+  two reset pins are not tested.
+- The ECO stage's path for added or resized cells has run only in forced
+  trials (runs `eco-10` and `eco-11`), never inside a `make signoff`; the
+  swaps that it repeats after its route ran in a forced trial only; the
+  branch that destroys the held wire of a net that a repair removed has
+  not run. With the clock tree's non-default rule taken off while the stage
+  routes, the nets that it routes keep only the default spacing from the
+  tree's wires.
 
 ## Release 1.2
 
@@ -141,7 +123,9 @@ notes (`doc/integration.rst`) and the IR report from the same run. It
 replaces release 1.1 (run `route-5`, on which the project's own clock
 report missed the clock-pin slew at FF). The sign-off command and all the
 project's own checks pass on it. The release record is
-`runs/release-3.rst`.
+`runs/release-3.rst`. Release 1.2 is of the RTL before the four mends of
+commits 438b462 and 2061aca, so it carries those faults; no release of the
+mended RTL has been made, since its layout misses the die area goal.
 
 | View | File | SHA-256 |
 |---|---|---|
@@ -165,7 +149,10 @@ built on two machines, are byte for byte the same.
 
 The RTL is frozen at commit 3c0c60a, the RTL of run `route-1`. Later RTL
 changes need a reason from a report, a review or a failing test. The
-floorplan of the frozen RTL gave the outline below, for the limits.
+floorplan of the frozen RTL gave the outline below, for the limits. The
+mends of commits 438b462 and 2061aca answer four faults shown by failing
+tests (run `function-6`) and grew the synthesized netlist to 55,573 cells,
+so the outline sized from it (run `route-13`) is 130.734 x 168.750 um.
 
 | Item | Value |
 |---|---|
@@ -212,7 +199,7 @@ The main make targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database, first by faster (setup) and slower (hold) flavours of the cells on the missing paths, which keeps every wire; only for a miss left over does it size cells or add hold buffers, routes again only the nets that these change, and repeats the swaps on the routed extraction (runs `eco-9` to `eco-11`); it stops on a net without wires, an open net, a router violation, an unplaced cell or a net that gains a wire while its own is held aside (the first and the last seen to fail in run `eco-11`); in runs `route-8` and `route-9` it closed setup by two swaps |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | one stage of the flow in `build/wcb`, redone when the content of its inputs changes; `eco` repairs setup and hold on the routed database, first by faster (setup) and slower (hold) flavours of the cells on the missing paths, which keeps every wire; only for a miss left over does it size cells or add hold buffers, routes again only the nets that these change, and repeats the swaps on the routed extraction (runs `eco-9` to `eco-11`); it stops on a net without wires, an open net, a router violation, an unplaced cell or a net that gains a wire while its own is held aside (the first and the last seen to fail in run `eco-11`); in runs `route-8` and `route-9` it closed setup by two swaps, and in run `route-13` it met the hold margin by one |
 | `make views` | GDS, LEF abstract, netlist, SPEF, constraints per mode and a timing model per corner in `build/wcb/views` |
 | `make views-check` | the views read back against the outline, the pin plan, the netlist and the block's own port timing |
 | `make clock-report` | clock insertion, skew, port-register spread, clock slew and macro clock lead at SS, TT and FF, against the specification's tree targets |
@@ -223,34 +210,34 @@ The main make targets are listed below.
 | `make signoff` | every stage to GDS, the ECO stage, the views, the whole sign-off and the project's own checks |
 | `make ci` | what CI runs |
 
-`make signoff` ran from a clean checkout of commit 17831f4, with 8
-threads (run `route-9`), and took 3 minutes to the floorplan, 10 to place,
-13.5 for the clock tree and its repair, 20 for global routing, 82.5 for
-detailed routing, 18 for the final step and the ECO stage, and 31.5 for
-the views, the sign-off and the project's own checks, 178 minutes in all,
-with a peak of 27.0 GB in detailed routing. Route-8's run of commit
-f1376a4 took 179 minutes and route-7's of commit 5de67cd 188 on the same
-machine type; the same work took about twice as long per stage on the
-machine of run `route-6` (197 minutes of detailed routing), so a slower
-machine needs five to six hours.
+`make signoff` ran from a clean checkout of commit 2061aca, with 8
+threads (run `route-13`, on an AMD EPYC machine of 15 cores), and took 4
+minutes to the floorplan, 10.5 to place, 12 for the clock tree, 22 for
+global routing and its repair, 78 for detailed routing, 16 for the final
+step and the ECO stage, and 35 for the views, the sign-off and the
+project's own checks, 177 minutes in all, with a peak of 26.3 GB in
+detailed routing. Route-9's run of commit 17831f4 took 178 minutes on a
+machine of the same speed. On the slower machine of run `route-11` (Intel
+Xeon at 2.00 GHz) each stage took 2 to 2.9 times as long, so a clean run
+there takes about seven hours.
 
 ## The project's own checks
 
 The checks that the sign-off command does not make are short scripts of the
 project's own, listed below with their result on the final database of run
-`route-9`, run by `make signoff` after its sign-off (run `signoff-13`): 7
-passed, 0 failed.
+`route-13`, run by `make signoff` after its sign-off: 6 passed, 1 failed
+(the view check's outline, which stands in `signoff/pending`).
 Each was seen to fail on a bad input, as the last column says.
 
 | Check | Script | Result | Seen to fail on |
 |---|---|---|---|
 | Floorplan and scan targets (utilization, outline, macros, keep-outs, pins, chains, layers) | `flow/check_floorplan.tcl` | passes | a pin moved to the wrong edge (`tests/cases/pin_wrong_edge`, in CI) |
-| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 14.2% of 70,889 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
+| SLVT share at most 35% of cells | `flow/check_vt_share.tcl` | 13.7% of 72,241 cells | a copy with every RVT cell swapped to SLVT (`tests/cases/slvt_heavy`, in CI) |
 | No control output unknown after reset (Icarus, four-state) | `tests/xprop/run.sh` | passes | the same run with the reset never asserted (`+skip_reset`) |
 | Scan shift through every chain | `tests/scan/run_scan_shift.sh` | 9 of 9 chains on the routed netlist | a placed netlist with one chain cut, in a temporary copy |
-| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.42% VDD, 1.57% VSS at 1.25 times the sustained window's power (69.23 mW, run signoff-13) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
-| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | passes at all three corners: clock-pin slew 49.9, 35.8 and 28.5 ps against 80, 55 and 45 (the line-store mask macro's clock pin); the port registers lie within -37.8 to +29.6 ps (SS), -29.0 to +26.1 ps (TT) and -24.9 to +24.2 ps (FF) of the mean against 40, and the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
-| Views read back: outline, pins by edge and layer, model ports and arcs against the netlist, constraints per mode | `tests/views/run.sh` (`make views-check`) | passes, 6 of 6 (abstract, GDS, models at SS and FF, constraints of both modes) | twelve bad views, such as a shrunk outline, a moved pin and a shifted arc (`tests/views/cases/run.sh`, in CI) |
+| Static drop per rail at 1.25 times the workload's power, SRAM share marked as an estimate | `tests/ir/ir_report.py` | 1.45% VDD, 1.51% VSS at 1.25 times the sustained window's power (69.00 mW, run route-13) | hand-written cases with a rail over the limit, a missing rail, a short line, a missing figure, a whole-run average, another run's activity, other feed points and no macro power (`tests/ir/run_fails.sh`, in CI) |
+| Clock tree targets at SS, TT and FF: port-register spread, macro clock lead, clock-pin slew | `flow/clock_report.tcl` (`make clock-report`) | passes at all three corners: clock-pin slew 50.1, 36.0 and 28.7 ps against 80, 55 and 45 (line-store macro clock pins); the port registers lie within -32.6 to +30.6 ps (SS), -26.7 to +26.4 ps (TT) and -23.6 to +24.0 ps (FF) of the mean against 40, and the macro clock lead is within its windows | the routed database of run route-1, which missed all three (run cts-5) |
+| Views read back: outline, pins by edge and layer, model ports and arcs against the netlist, constraints per mode | `tests/views/run.sh` (`make views-check`) | fails, 4 of 6: the abstract's outline and the GDS's extent and boundary are over the die goal; models at SS and FF and the constraints of both modes pass | twelve bad views, such as a shrunk outline, a moved pin and a shifted arc (`tests/views/cases/run.sh`, in CI) |
 
 Two generators serve the sign-off configuration. `flow/bump_sources.tcl`
 writes the IR check's feed points (`signoff/wcb.sources.toml`, committed,
