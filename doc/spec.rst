@@ -380,17 +380,18 @@ outstanding, so numbers never alias.
 
 The candidates are registered before the choice, so the entries that hold
 the two numbers after the oldest pointer are registered beside the oldest
-entry. The choice takes the next of them in the cycle after the pointer
-moves, and the one after it when the oldest entry was chosen, by any
-priority, in the cycle before. When the entry so selected cannot be taken,
-because its number has closed or it waits for an older entry of its line,
-any ``OPEN`` entry is chosen in its place while the live entries exceed
-``HIGH_WATER`` or a write waits for a free entry. An aged entry drains
-alone. Only a choice of the selected entry moves the pointer, so the
-pointer never passes an ``OPEN`` entry. The oldest entries therefore drain
-one per cycle, and a run of closed numbers costs no drain, which matches a
-write per cycle to new lines. Each closed number can let one line leave out
-of allocation order. The high-water compare
+entry, and the choice can follow the pointer in the cycle after it moves.
+The entry selected for the choice is the one that holds the pointer's
+number in the current cycle, or, when that entry was chosen by any priority
+in the cycle before, the one that holds the next number. When the entry so
+selected cannot be taken, because its number has closed or it waits for an
+older entry of its line, any ``OPEN`` entry is chosen in its place while
+the live entries exceed ``HIGH_WATER`` or a write waits for a free entry.
+An aged entry drains alone. Only a choice of the selected entry moves the
+pointer, so the pointer never passes an ``OPEN`` entry. The oldest entries
+therefore drain one per cycle, and a run of closed numbers costs no drain,
+which matches a write per cycle to new lines. Each closed number can let
+one line leave out of allocation order. The high-water compare
 takes the live count of the current cycle, including the allocation and
 the DRAM acceptance of the cycle before. A chosen entry stays live until
 DRAM accepts it, so up to five more of the oldest entries drain than the
