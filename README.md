@@ -95,9 +95,15 @@ What is open, or met with little room:
   caught, within the bars). A drain-order test written for it from the
   earlier wording of specification 2.8 failed on the RTL of 2061aca: after
   a closed number one line leaves out of allocation order, which the
-  specification now states. A test of the rule as now stated, which by
-  reasoning the mutant breaks (after a closed number it can let a second
-  line leave out of order), is not written yet.
+  specification now states. A second version of that test, which replays
+  the choice cycle by cycle against the earlier wording (any other line
+  only when the pointer's number and the two after it have all closed),
+  gave 4 mismatches on 2061aca; its step with one closed number between
+  held and open lines passes on 2061aca and catches the mutant (30 of 30 in
+  a diagnostic run with the other steps off). It is not merged, because it
+  checks a rule that specification 2.8 no longer states (commit 6b48f2e
+  states the selected entry exactly). Adapting its replay to that rule, so
+  that the survivor is caught, is the next step.
 - The request-side hazard of the register crossing (a core sample that
   mixes old and cleared packet bits) cannot be seen in the zero-delay
   bench. The bench checks what the ports show, and the design's argument
