@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wcb #(
-  parameter int COMBINE_ENTRIES = 40
+  parameter int COMBINE_ENTRIES = 36
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wcb_combine #(
-  parameter int COMBINE_ENTRIES = 40,
+  parameter int COMBINE_ENTRIES = 36,
   parameter int GROUPS          = 4
 ) (
   input  logic                       clk,
@@ -289,7 +289,7 @@ module wcb_combine #(
 
   // A merge updates its entry's deadline and whole flag in the next cycle,
   // from a registered per-entry flag, so that the tag compare reaches no
-  // load enable of the 40 entries
+  // load enable of the entries
   always_ff @(posedge clk) begin
     merge_deadline_q <= deadline;
     merge_whole_q    <= write_whole;
