@@ -37,7 +37,7 @@ Register ring clock        100 MHz, asynchronous to the core clock
 Write throughput           one 64-byte line per cycle (70.4 GB/s)
 Flit throughput            one 256-byte flit every four cycles
 Completion latency         at most 14 cycles without contention
-Combine entries            ``COMBINE_ENTRIES`` = 40 (allowed 32 to 48)
+Combine entries            ``COMBINE_ENTRIES`` = 36 (allowed 32 to 48)
 Snoop tracker              24 entries
 Lookup slots               4
 Macros                     eleven ``fakeregfile_64x64``, one ``fakeregfile_32x46``
@@ -1147,34 +1147,39 @@ utilization rises during the flow.
 7.2 Cell count and combine entries
 ----------------------------------
 
-The first synthesis, with ``COMBINE_ENTRIES`` at 40 and before the lookup
-slots were added, counted 45,696 to 46,679 cells. The synthesis of the design
-with its four lookup slots (run place-2) counts 50,212 cells, and its count by
-unit is given below.
+``COMBINE_ENTRIES`` sets the size of the block. It was first set at 40, the
+value nearest 50,000 cells at the first synthesis with the four lookup slots
+(50,212 cells, run place-2), and the die was fixed from that design's outline
+at 21,572 um2 (section 3.1). The drain candidates of section 2.8 and the
+lookup bits of the snoop port's head and skid registers (section 2.9) added
+263 um2 of synthesized area at 40 entries, and the outline at 56% then grew
+to 22,061 um2 (run route-13). ``COMBINE_ENTRIES`` is therefore 36, the
+largest even value whose outline at 56% fits the die. The table below gives
+the synthesized cells by unit at 40 entries (run route-13) and at 36 (run
+entries-1, whose figures run route-14 repeats).
 
-========================  ==========  ==========
-Unit (instance)           Cells       Flops
-========================  ==========  ==========
-``u_combine``             21,875      3,568
-``u_tracker``             8,544       1,568
-``u_drain``               5,169       1,638
-``u_rwd_ingress``         3,967       1,569
-``u_packer``              3,312       760
-``u_queue``               2,942       514
-``u_regs``                1,657       296
-``u_line_store``          1,346       584
-Eight others              1,400       358
-Total                     50,212      10,855
-========================  ==========  ==========
+========================  ============  ============  ==========
+Unit (instance)           Cells at 40   Cells at 36   Flops at 36
+========================  ============  ============  ==========
+``u_combine``             23,655        21,551        3,279
+``u_tracker``             8,589         8,620         1,572
+``u_drain``               6,610         6,389         1,718
+``u_rwd_ingress``         5,402         5,402         1,569
+``u_packer``              3,322         3,305         760
+``u_queue``               2,937         2,920         514
+``u_regs``                1,733         1,708         298
+``u_line_store``          1,354         1,354         591
+Seven others              1,971         1,971         369
+Total                     55,573        53,220        10,670
+Cell area                 8,068 um2     7,710 um2
+========================  ============  ============  ==========
 
-The eight others are ``u_snoop_ingress`` (557 cells), ``u_ring_node``
-(411), ``u_decide`` (358), ``u_birsp_ingress`` (38), the three reset
-synchronizers and the top level.
-
-One combine entry costs about 500 cells in ``u_combine``, so 39 entries would
-give about 49,700 cells and 41 about 50,700. ``COMBINE_ENTRIES`` stays 40, the
-value nearest 50,000 cells. The line macros are 64 deep, so every allowed
-value fits.
+The seven others are ``u_snoop_ingress``, ``u_ring_node``, ``u_decide``,
+``u_birsp_ingress``, the three reset synchronizers and the top level. One
+combine entry costs about 590 cells and 90 um2. At 38 entries the cell area
+is 7,904 um2, whose outline at 56% exceeds the die. The line macros are 64
+deep, so every allowed value fits. Throughput does not depend on the number
+of entries, and the merge rate falls with it.
 
 7.3 Queue depths
 ----------------
@@ -1230,7 +1235,7 @@ write and one snoop per cycle.
 
 At most 24 entries are ``HELD`` (one per busy tracker entry), so at
 ``COMBINE_ENTRIES`` of 32 at least 8 entries remain for ``OPEN`` and
-``DRAINING`` lines, and at 40 at least 16. A drain frees one entry per
+``DRAINING`` lines, and at 36 at least 12. A drain frees one entry per
 cycle while ``dram_ready`` is high, which matches the write rate.
 
 

@@ -73,3 +73,4 @@ route-13,2061aca,make signoff (clean checkout),20.1,0,2.3,0,0,10550,"one make si
 function-6,2061aca,bench,,,,,,,"tests of four RTL faults fail on 12d39d6 (partial writes 556 per 1000 cycles, lookup behind a waiting snoop, epoch cleared by a ring reset in the hold, ring responses from cleared flops) and pass on 2061aca; closed-number runs 970 per 1000 on 438b462; bench build 1715 s cut to 96 s"
 signoff-15,74db08f,signoff (--record),20.1,0,2.3,0,0,10550,"sign-off command on route-13's database in its checkout at 74db08f (bench with the review's tests, documents, pending list; feed points of 1d17e4d) with the figure record renewed: SIGNOFF OPEN wcb: 26 passed; open: goals (die area 22061 um2, pending); mutants 29 of 30 (survivor u_combine.oldest_moved_q stuck at 0), coverage 99.6/98.7%"
 ci-15,1d17e4d,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME: ci: 9 passed, 1 failed (views-check-fails: the good abstract of the placed database fails the outline item, from the die area miss)"
+entries-1,89dd2e2,synthesis,,,,,,7710,"make synth of 12d39d6 and 89dd2e2 at 40, 38 and 36 combine entries side by side: 7806, 8068, 7904 and 7710 um2 (53492, 55573, 54359, 53220 cells); the mended drain and lookup logic adds 263 um2 at 40 entries; 36 entries is the largest even value whose outline at 56% fits the 21572 um2 die (commit 67fd5d2)"
