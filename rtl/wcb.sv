@@ -178,6 +178,7 @@ module wcb #(
   logic [COMBINE_ENTRIES-1:0] candidate_third;
   logic [COMBINE_ENTRIES-1:0] candidate_open;
   logic                       oldest_moved;
+  logic                       oldest_aged;
   logic [COMBINE_ENTRIES-1:0] candidate_flush;
   logic         pick_valid;
   logic [5:0]   pick_index;
@@ -458,6 +459,7 @@ module wcb #(
     .candidate_third     (candidate_third),
     .candidate_open      (candidate_open),
     .oldest_moved        (oldest_moved),
+    .oldest_aged         (oldest_aged),
     .candidate_flush     (candidate_flush),
     .pick_valid          (pick_valid),
     .pick_index          (pick_index),
@@ -555,6 +557,7 @@ module wcb #(
     .candidate_third     (candidate_third),
     .candidate_open      (candidate_open),
     .oldest_moved        (oldest_moved),
+    .oldest_aged         (oldest_aged),
     .candidate_flush     (candidate_flush),
     .pick_valid          (pick_valid),
     .pick_index          (pick_index),

@@ -43,6 +43,7 @@ module wcb_combine #(
   output logic [COMBINE_ENTRIES-1:0] candidate_third,
   output logic [COMBINE_ENTRIES-1:0] candidate_open,
   output logic                       oldest_moved,
+  output logic                       oldest_aged,
   output logic [COMBINE_ENTRIES-1:0] candidate_flush,
   input  logic                       pick_valid,
   input  logic [5:0]                 pick_index,
@@ -216,6 +217,8 @@ module wcb_combine #(
   // buffer is above the high-water mark or a write waits for an entry, so
   // that a run of closed numbers costs no drain while the pointer steps over
   // it. An aged line is the oldest one, and only it drains below the mark.
+  // It also drains ahead of every other class, or a stream of whole lines
+  // would hold it until the window fills and stalls the write port.
   assign new_open             = new_valid & ~new_held_q;
   assign allocate_sequence    = allocate_sequence_q + 7'(new_open);
   assign window               = allocate_sequence - oldest_sequence_q;
@@ -245,6 +248,7 @@ module wcb_combine #(
   end
 
   assign oldest_moved = oldest_moved_q;
+  assign oldest_aged  = aged;
   assign drain_oldest = above_high_water | aged | starved;
   assign drain_any    = above_high_water | starved;
 

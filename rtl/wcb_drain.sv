@@ -18,6 +18,7 @@ module wcb_drain #(
   input  logic [COMBINE_ENTRIES-1:0] candidate_third,
   input  logic [COMBINE_ENTRIES-1:0] candidate_open,
   input  logic                       oldest_moved,
+  input  logic                       oldest_aged,
   input  logic [COMBINE_ENTRIES-1:0] candidate_flush,
   output logic                       pick_valid,
   output logic [5:0]                 pick_index,
@@ -74,6 +75,8 @@ module wcb_drain #(
   logic [Entries-1:0] oldest_head;
   logic [Entries-1:0] oldest_next;
   logic               head_taken;
+  logic               aged_q;
+  logic               aged_first;
   logic [Entries-1:0] flush_q;
   logic [Entries-1:0] pick_onehot_q;
   logic [Entries-1:0] accept_onehot_q;
@@ -139,7 +142,7 @@ module wcb_drain #(
   logic [1:0]         done_id_q;
 
   // --------------------------------------------------------------------------
-  // Choice: marked, whole, idle, oldest, then flush
+  // Choice: aged, marked, whole, idle, oldest, then flush
   // --------------------------------------------------------------------------
 
   // The candidates are registered to keep the choice short. An entry picked
@@ -159,6 +162,7 @@ module wcb_drain #(
       third_q     <= '0;
       open_q      <= '0;
       flush_q     <= '0;
+      aged_q      <= 1'b0;
     end else begin
       marked_q    <= candidate_marked;
       whole_q     <= candidate_whole;
@@ -168,6 +172,7 @@ module wcb_drain #(
       third_q     <= candidate_third;
       open_q      <= candidate_open;
       flush_q     <= candidate_flush;
+      aged_q      <= oldest_aged;
     end
   end
 
@@ -190,8 +195,13 @@ module wcb_drain #(
   assign any_oldest = |oldest;
   assign any_flush  = |flush;
 
+  // An aged oldest line goes ahead of every class
+  assign aged_first = aged_q & any_in_order;
+
   always_comb begin
-    if (any_marked) begin
+    if (aged_first) begin
+      selected = in_order;
+    end else if (any_marked) begin
       selected = marked;
     end else if (any_whole) begin
       selected = whole;
@@ -216,7 +226,7 @@ module wcb_drain #(
 
   assign choose_valid = any_marked | any_whole | any_idle | any_oldest | any_flush;
   assign pick_open    = ~pick_valid_q | read_open;
-  assign pick_oldest  = pick_open & ~any_marked & ~any_whole & ~any_idle & any_in_order;
+  assign pick_oldest  = pick_open & (aged_first | ~any_marked & ~any_whole & ~any_idle & any_in_order);
 
   // --------------------------------------------------------------------------
   // Pipeline: pick, read request, macro output, skid buffer
