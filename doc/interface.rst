@@ -396,8 +396,9 @@ for the bytes enabled by at least one write merged into that transfer since
 its combine entry was allocated. The bytes whose mask bit is clear carry any
 value.
 
-A line held in the block is sent to DRAM for one of the reasons below, and
-otherwise stays in the block.
+The block holds up to 36 lines, one per combine entry. A line held in the
+block is sent to DRAM for one of the reasons below, and otherwise stays in
+the block.
 
 1. A snoop or a lookup of the line, or the applied BIRsp that releases it.
 2. The line is written whole, that is, a single write with all 64 byte
@@ -410,13 +411,15 @@ otherwise stays in the block.
    1,024 cycles after that write. Let T be the value that
    ``IDLE_TIMEOUT`` held at the line's last write (1,024 if it was 0). With
    ``IDLE_TIMEOUT`` not zero from T cycles after that write on,
-   ``dram_ready`` high and no other line waiting to drain by rules 1 to 3,
+   ``dram_ready`` high and no other line waiting to drain by rules 1 to 3
+   or as an aged line by rule 4,
    the line is accepted at most T+7 cycles after its last write's transfer
    when that write did not wait in the port, and at most T cycles after
    the flit beat that carries its NDR in every case.
 4. It is the oldest open line, and the live entries exceed ``HIGH_WATER``,
    or a write waits for a free entry, or 95 lines have been opened after it
-   while it stayed open. Up to five more of the oldest open lines can drain
+   while it stayed open (aged). An aged line drains ahead of every other
+   line. Up to five more of the oldest open lines can drain
    than the excess, because a chosen line stays live until DRAM accepts
    it. While the live entries exceed ``HIGH_WATER`` or a write waits,
    another open line can drain in place of the oldest one when that cannot
@@ -606,7 +609,7 @@ Addr     Name                 Access  Reset                   Meaning
 0x02     ``IDLE_TIMEOUT``     RW      64                      Bits [9:0], cycles since a line's last write
                                                               before it drains (section 4.9), 0 stops the
                                                               timeout of every line while it is set
-0x03     ``HIGH_WATER``       RW      ``COMBINE_ENTRIES-8``   Bits [5:0], live entries above which the
+0x03     ``HIGH_WATER``       RW      28                      Bits [5:0], live entries above which the
                                                               oldest open line drains
 0x04     ``STATUS``           RO      ``32'h0003_0000``       Occupancy (section 7.4)
 0x05     ``EPOCH``            RO      0 at power-on           Bits [1:0], current BITag epoch
@@ -635,7 +638,7 @@ The fields of ``STATUS`` are listed below.
 ===========  ==============================================================
 Bits         Field
 ===========  ==============================================================
-[5:0]        Live combine entries
+[5:0]        Live combine entries, 0 to 36
 [12:8]       Busy tracker entries
 [16]         Completion queue empty, set when the packer has taken every NDR
 [17]         Snoop queue empty, set when the packer has taken every BISnp

@@ -243,8 +243,9 @@ Line not under snoop without an ``OPEN`` entry          Allocate an ``OPEN``
 ======================================================  =========================
 
 A stalled write stays in the skid buffer, and ``rwd_ready`` falls when the
-buffer is full. A write that merges needs no free entry, so merges never
-stall for lack of one. At most one entry of a line is ``OPEN`` or ``HELD``.
+buffer is full. A write that merges needs no free entry and never waits for
+one, but it costs the write port one idle cycle when none is free (section
+2.2). At most one entry of a line is ``OPEN`` or ``HELD``.
 A held write's completion is not delayed, so RwD never waits for a BIRsp. A
 write with a zero byte enable is handled like any other write.
 
@@ -343,7 +344,8 @@ until its BIRsp. Every mark is cleared when the entry is allocated and when
 it is freed. An entry accepted on the DRAM port in a cycle takes no mark in
 that cycle, so it ends the cycle free and unmarked, and no mark survives into
 the next allocation of its row. Free entries are taken from the registered
-state, so an entry freed in a cycle is reused from the next cycle.
+state, so an entry accepted on the DRAM port in cycle t is free from cycle
+t+1 and can be allocated from cycle t+2 (section 2.2).
 
 Held entries number at most 24, one per tracker entry, and
 ``COMBINE_ENTRIES`` is at least 32. Writes to other lines therefore always
@@ -358,16 +360,17 @@ free, except that two entries of one line reach DRAM in allocation order.
 ========  ====================================================================
 Priority  Entries
 ========  ====================================================================
-1         Marked by a snoop, by a lookup or by a BIRsp release
-2         Written whole, that is, a single write with all 64 byte enables
+1         The oldest ``OPEN`` entry, once 95 later ``OPEN`` entries have been
+          allocated (aged)
+2         Marked by a snoop, by a lookup or by a BIRsp release
+3         Written whole, that is, a single write with all 64 byte enables
           set was allocated or merged into the entry (one flag per entry)
-3         Idle for the ``IDLE_TIMEOUT`` value held at their last write
+4         Idle for the ``IDLE_TIMEOUT`` value held at their last write
           (1,024 cycles if it was 0), while ``IDLE_TIMEOUT`` is not zero
-4         The oldest ``OPEN`` entry, while the live entries exceed
-          ``HIGH_WATER``, while a write waits for a free entry, or once 95
-          later ``OPEN`` entries have been allocated. In the first two
-          cases another ``OPEN`` entry when the oldest cannot be taken
-5         Every ``OPEN`` entry, while ``CONTROL.flush`` is set
+5         The oldest ``OPEN`` entry, while the live entries exceed
+          ``HIGH_WATER`` or a write waits for a free entry, and another
+          ``OPEN`` entry when the oldest cannot be taken
+6         Every ``OPEN`` entry, while ``CONTROL.flush`` is set
 ========  ====================================================================
 
 Because a waiting write starts a drain, writes keep moving even with
@@ -387,7 +390,9 @@ in the cycle before, the one that holds the next number. When the entry so
 selected cannot be taken, because its number has closed or it waits for an
 older entry of its line, any ``OPEN`` entry is chosen in its place while
 the live entries exceed ``HIGH_WATER`` or a write waits for a free entry.
-An aged entry drains alone. Only a choice of the selected entry moves the
+An aged entry drains alone, ahead of every other class, because a stream
+of whole lines would otherwise hold it until the window fills and stalls
+every allocation. Only a choice of the selected entry moves the
 pointer, so the pointer never passes an ``OPEN`` entry. The oldest entries
 therefore drain one per cycle, and a run of closed numbers costs no drain,
 which matches a write per cycle to new lines. Each closed number can let
@@ -424,7 +429,7 @@ below.
    Every live combine entry (``OPEN``, ``HELD`` or ``DRAINING``), every busy
    tracker entry and every waiting snoop of the line gets the slot's lookup
    bit. ``OPEN`` entries with a lookup bit become ``DRAINING`` with
-   priority 1, and ``HELD`` entries keep their state until their BIRsp.
+   priority 2, and ``HELD`` entries keep their state until their BIRsp.
 3. A combine entry's lookup bits clear when DRAM accepts it. A waiting
    snoop's bits move with it from the skid to the head register and pass to
    the tracker entry that it allocates when it is decided, including a bit
