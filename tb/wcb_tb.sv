@@ -1214,6 +1214,275 @@ module wcb_tb;
     set_register(REG_HIGH_WATER, entries - 8);
   endtask
 
+  // Idle drain of a line against the bound from its last write. A write that
+  // waited in the port has only the bound from the beat carrying its NDR.
+  // Lines that expire in the same cycle leave one drain per cycle, so the
+  // line accepted after `behind` others may take that many cycles more.
+  function automatic void check_idle_bound(string step, int id, int timeout, bit waited, int behind = 0);
+    write_record w = write_of(id);
+    longint      from_transfer = w.dram_cycle - w.accept_cycle;
+    longint      from_beat = w.dram_cycle - w.ndr_cycle;
+    if (w.dram_cycle < 0 || w.ndr_cycle < 0) begin
+      bench_fail($sformatf("%s: line not on the DRAM port, idle timeout %0d, last write in cycle %0d, NDR beat in cycle %0d",
+                           step, timeout, w.accept_cycle, w.ndr_cycle));
+      return;
+    end
+    $display("NOTE idle %s: timeout %0d, transfer in cycle %0d, NDR beat in %0d, DRAM in %0d, %0d cycles after the transfer, %0d after the beat",
+             step, timeout, w.accept_cycle, w.ndr_cycle, w.dram_cycle, from_transfer, from_beat);
+    if (from_transfer < timeout)
+      bench_fail($sformatf("%s: line on the DRAM port in cycle %0d, %0d cycles after its last write's transfer in cycle %0d, before the idle timeout of %0d",
+                           step, w.dram_cycle, from_transfer, w.accept_cycle, timeout));
+    if (!waited && from_transfer > timeout + 7 + behind)
+      bench_fail($sformatf("%s: line on the DRAM port in cycle %0d, %0d cycles after its last write's transfer in cycle %0d, limit %0d",
+                           step, w.dram_cycle, from_transfer, w.accept_cycle, timeout + 7 + behind));
+    if (from_beat > timeout + behind)
+      bench_fail($sformatf("%s: line on the DRAM port in cycle %0d, %0d cycles after the beat carrying its NDR in cycle %0d, limit %0d",
+                           step, w.dram_cycle, from_beat, w.ndr_cycle, timeout + behind));
+  endfunction
+
+  function automatic void check_single_transfer(string step, bit [45:0] line);
+    if (model.transfers_of(line) != 1)
+      bench_fail($sformatf("%s: line left in %0d transfers, expected one", step, model.transfers_of(line)));
+  endfunction
+
+  // Idle drain bound, one case at a time with the buffer empty in between
+  task automatic idle_bound_steps();
+    int entries = model.combine_entries;
+    set_register(REG_HIGH_WATER, 63);
+    set_register(REG_IDLE_TIMEOUT, 0);
+    flush_lines();
+    idle_bound_alone();
+    idle_bound_no_entry(150, 1);
+    idle_bound_no_entry(150, 3);
+    idle_bound_queue_full(300);
+    idle_bound_zero(200);
+    idle_bound_change(400, 100);
+    idle_bound_change(250, 600);
+    idle_bound_together();
+    set_register(REG_HIGH_WATER, entries - 8);
+  endtask
+
+  // Lone lines, one of them merged into before it expires
+  task automatic idle_bound_alone();
+    int        values[3] = '{1, 45, 1023};
+    bit [45:0] line;
+    int        id;
+    longint    at;
+    string     step;
+    foreach (values[k]) begin
+      step = $sformatf("lone line, timeout %0d", values[k]);
+      set_register(REG_IDLE_TIMEOUT, values[k]);
+      line = fresh_line();
+      at = cycle + 4;
+      id = send_write(line, sparse_enable(2), 4'h2, at);
+      if (values[k] == 45) begin
+        step = {step, ", merged 30 cycles after the first write"};
+        wait_write_accepted(id);
+        wait_cycles(30);
+        at = cycle + 4;
+        id = send_write(line, sparse_enable(2), 4'h2, at);
+      end
+      wait_ndr(id);
+      wait_dram(id, values[k] + 200);
+      check_accept_cycles(id, at);
+      check_idle_bound(step, id, values[k], 0);
+      check_single_transfer(step, line);
+    end
+  endtask
+
+  // Every entry holds an open line written with the timeout at 0, and DRAM
+  // is stalled for 40 cycles. Writes to a new line wait in the port for an
+  // entry, and with three of them the last is held with rwd_ready low.
+  task automatic idle_bound_no_entry(int timeout, int writes);
+    bit [45:0] line = fresh_line();
+    int        ids[$];
+    int        id;
+    int        held = 0;
+    longint    at;
+    string     step;
+    step = writes == 1 ? "write to a new line behind a full buffer"
+                       : $sformatf("last of %0d writes to a new line behind a full buffer", writes);
+    set_register(REG_IDLE_TIMEOUT, 0);
+    for (int i = 0; i < model.combine_entries; i++) id = send_write(fresh_line(), sparse_enable(2));
+    wait_ndr(id);
+    set_register(REG_IDLE_TIMEOUT, timeout);
+    dram_ready_percent = 0;
+    wait_cycles(4);
+    at = cycle + 4;
+    for (int i = 0; i < writes; i++) ids.push_back(send_write(line, sparse_enable(2), 4'h2, at));
+    repeat (40) begin
+      @(negedge clk);
+      if (rwd_valid && !rwd_ready) held++;
+    end
+    dram_ready_percent = 100;
+    id = ids[writes - 1];
+    wait_ndr(id);
+    wait_dram(id, timeout + 200);
+    check_accept_cycles(ids[0], at);
+    if (write_of(ids[0]).ndr_cycle - write_of(ids[0]).accept_cycle <= 14)
+      bench_fail($sformatf("bench: %s: first write's NDR beat %0d cycles after its transfer, so it did not wait for an entry",
+                           step, write_of(ids[0]).ndr_cycle - write_of(ids[0]).accept_cycle));
+    if (writes > 2 && held == 0) bench_fail($sformatf("bench: %s: rwd_ready never low under a waiting write", step));
+    if (writes > 2) $display("NOTE idle %s: writes presented from cycle %0d, rwd_valid held with rwd_ready low for %0d cycles", step, at, held);
+    check_idle_bound(step, id, timeout, 1);
+    check_single_transfer(step, line);
+    flush_lines();
+  endtask
+
+  // Merges into one line with flit_ready low fill the completion queue. The
+  // last write is the one held at the port when rwd_ready falls, and
+  // flit_ready stays low for 60 cycles more. The timeout exceeds the stall,
+  // so that the line is not left idle between two of its writes.
+  task automatic idle_bound_queue_full(int timeout);
+    bit [45:0] line = fresh_line();
+    int        id;
+    int        writes = 0;
+    int        held = 0;
+    longint    presented;
+    string     step;
+    set_register(REG_IDLE_TIMEOUT, timeout);
+    flit_ready_percent = 0;
+    wait_cycles(4);
+    while (!(rwd_valid && !rwd_ready && rwd_queue.size() == 0)) begin
+      if (rwd_queue.size() == 0) begin
+        id = send_write(line, sparse_enable(2));
+        writes++;
+        presented = cycle + 2;
+      end
+      @(negedge clk);
+      if (writes > 400) begin
+        bench_fail("bench: completion queue not full after 400 writes with flit_ready low");
+        break;
+      end
+    end
+    repeat (60) begin
+      if (rwd_valid && !rwd_ready) held++;
+      @(negedge clk);
+    end
+    flit_ready_percent = 100;
+    wait_ndr(id);
+    wait_dram(id, timeout + 200);
+    step = $sformatf("last of %0d writes to a line, held at the port by a full completion queue", writes);
+    $display("NOTE idle %s: presented in cycle %0d, held with rwd_ready low for %0d cycles after the queue filled",
+             step, presented, held);
+    if (write_of(id).accept_cycle - presented < 60)
+      bench_fail($sformatf("bench: %s: transfer in cycle %0d, %0d cycles after the write was presented",
+                           step, write_of(id).accept_cycle, write_of(id).accept_cycle - presented));
+    check_idle_bound(step, id, timeout, 1);
+    check_single_transfer(step, line);
+  endtask
+
+  // Lines written with the timeout at 0. The stale line passes 1,024 cycles
+  // with the register still 0; the young line is short of them when the
+  // register is set, and the late line is written after that.
+  task automatic idle_bound_zero(int timeout);
+    bit [45:0] stale = fresh_line();
+    bit [45:0] young = fresh_line();
+    bit [45:0] late = fresh_line();
+    int        stale_id;
+    int        young_id;
+    int        late_id;
+    longint    requested;
+    longint    answered;
+    longint    stale_write;
+    set_register(REG_IDLE_TIMEOUT, 0);
+    stale_id = send_write(stale, sparse_enable(2), 4'h2, cycle + 4);
+    wait_ndr(stale_id);
+    stale_write = write_of(stale_id).accept_cycle;
+    wait_cycles(600);
+    young_id = send_write(young, sparse_enable(2), 4'h2, cycle + 4);
+    wait_ndr(young_id);
+    while (cycle < stale_write + 1100) @(negedge clk);
+
+    // Register still 0
+    requested = cycle;
+    if (model.transfers_of(stale) != 0)
+      bench_fail($sformatf("line written in cycle %0d with IDLE_TIMEOUT at 0 drained in cycle %0d while the register stayed 0",
+                           stale_write, model.last_dram_of(stale)));
+    if (model.transfers_of(young) != 0)
+      bench_fail($sformatf("line written in cycle %0d with IDLE_TIMEOUT at 0 drained in cycle %0d while the register stayed 0",
+                           write_of(young_id).accept_cycle, model.last_dram_of(young)));
+
+    // Register set
+    set_register(REG_IDLE_TIMEOUT, timeout);
+    answered = cycle;
+    late_id = send_write(late, sparse_enable(2), 4'h2, cycle + 4);
+    wait_dram(stale_id, 2000);
+    if (write_of(stale_id).dram_cycle >= 0)
+      $display("NOTE idle line written with the timeout at 0 and idle for %0d cycles: DRAM in cycle %0d, %0d cycles after IDLE_TIMEOUT was requested and %0d after the answer",
+               requested - stale_write, write_of(stale_id).dram_cycle, write_of(stale_id).dram_cycle - requested,
+               write_of(stale_id).dram_cycle - answered);
+    check_single_transfer("line idle with the timeout at 0", stale);
+    wait_ndr(late_id);
+    wait_dram(late_id, timeout + 200);
+    wait_dram(young_id, 1024 + 200);
+    check_idle_bound("line written with the timeout at 0", young_id, 1024, 0);
+    check_single_transfer("line written with the timeout at 0", young);
+    check_idle_bound($sformatf("line written after the timeout went from 0 to %0d", timeout), late_id, timeout, 0);
+    check_single_transfer("line written after the timeout was set", late);
+  endtask
+
+  // One line written before a change of the timeout and one after it
+  task automatic idle_bound_change(int old_value, int new_value);
+    bit [45:0] old_line = fresh_line();
+    bit [45:0] new_line = fresh_line();
+    int        old_id;
+    int        new_id;
+    string     step;
+    step = $sformatf("timeout changed from %0d to %0d", old_value, new_value);
+    set_register(REG_IDLE_TIMEOUT, old_value);
+    old_id = send_write(old_line, sparse_enable(2), 4'h2, cycle + 4);
+    wait_write_accepted(old_id);
+    set_register(REG_IDLE_TIMEOUT, new_value);
+    new_id = send_write(new_line, sparse_enable(2), 4'h2, cycle + 4);
+    wait_write_accepted(new_id);
+    if (write_of(new_id).accept_cycle >= write_of(old_id).accept_cycle + old_value)
+      bench_fail($sformatf("bench: %s: second write in cycle %0d, after the first line's timeout", step, write_of(new_id).accept_cycle));
+    wait_ndr(old_id);
+    wait_ndr(new_id);
+    wait_dram(old_id, old_value + 400);
+    wait_dram(new_id, new_value + 400);
+    check_idle_bound({step, ", line written before"}, old_id, old_value, 0);
+    check_single_transfer({step, ", line written before"}, old_line);
+    check_idle_bound({step, ", line written after"}, new_id, new_value, 0);
+    check_single_transfer({step, ", line written after"}, new_line);
+  endtask
+
+  // Four lines that expire in the same cycle, each written with its own
+  // timeout 250 cycles after the one before. The ring answers within 16
+  // ring_clk cycles, well inside the spacing.
+  task automatic idle_bound_together();
+    int        values[4] = '{1000, 750, 500, 250};
+    bit [45:0] lines[4];
+    int        ids[4];
+    longint    start;
+    longint    at;
+    int        behind;
+    string     step;
+    set_register(REG_IDLE_TIMEOUT, values[0]);
+    start = cycle + 4;
+    foreach (values[k]) begin
+      if (k != 0) set_register(REG_IDLE_TIMEOUT, values[k]);
+      at = start + 250 * k;
+      if (cycle + 2 > at) bench_fail($sformatf("bench: IDLE_TIMEOUT of %0d set in cycle %0d, after its write was due in %0d", values[k], cycle, at));
+      lines[k] = fresh_line();
+      ids[k] = send_write(lines[k], sparse_enable(2), 4'h2, at);
+      wait_write_accepted(ids[k]);
+      check_accept_cycles(ids[k], at);
+    end
+    foreach (ids[k]) begin
+      wait_ndr(ids[k]);
+      wait_dram(ids[k], values[0] + 400);
+    end
+    foreach (ids[k]) begin
+      behind = 0;
+      foreach (ids[j]) if (j != k && write_of(ids[j]).dram_cycle >= 0 && write_of(ids[j]).dram_cycle < write_of(ids[k]).dram_cycle) behind++;
+      step = $sformatf("line %0d of 4 expiring in cycle %0d, %0d accepted before it", k, start + values[0], behind);
+      check_idle_bound(step, ids[k], values[k], 0, behind);
+      check_single_transfer(step, lines[k]);
+    end
+  endtask
+
   // Every tracker entry and every combine entry under snoop. Snoops mark open
   // lines while DRAM is stalled, so each BISnp waits for its own line. Whole-line
   // writes to the snooped lines are then held, next to open lines, and BIRsps
@@ -1592,6 +1861,7 @@ module wcb_tb;
     if (model.transfers_of(line) != 1) bench_fail("write within the idle timeout did not merge");
     check_idle_drain(id, 40);
     idle_entry_sweep(entries, 100);
+    idle_bound_steps();
 
     // Random partial traffic over a few lines
     hot_lines.delete();
@@ -1610,6 +1880,8 @@ module wcb_tb;
     finish_test();
   endtask
 
+  // Lines of the entry sweep expire one or two cycles apart and wait for
+  // each other's drains, so this bound is wider than that of a lone line
   task automatic check_idle_drain(int id, int timeout);
     write_record w = write_of(id);
     if (w.dram_cycle < w.accept_cycle + timeout || w.dram_cycle > w.accept_cycle + timeout + 16)
