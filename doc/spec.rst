@@ -753,9 +753,9 @@ North       52         M5, M7       Snoop requests
 South       130        M5, M7       Register ring, clocks, resets, test
 ==========  =========  ===========  =============================================
 
-At the core height of 154.98 um, every second track of M4 (48 nm pitch) and
-M6 (64 nm pitch) gives about 2,800 pin places on each long edge, so the west
-edge is about 42% full.
+At the core height of 161.73 um (run route-15), every second track of M4
+(48 nm pitch) and M6 (64 nm pitch) gives about 2,950 pin places on each long
+edge, so the west edge is about 40% full.
 
 
 4. Clocking
@@ -1154,35 +1154,35 @@ utilization rises during the flow.
 
 ``COMBINE_ENTRIES`` sets the size of the block. It was first set at 40, the
 value nearest 50,000 cells at the first synthesis with the four lookup slots
-(50,212 cells, run place-2), and the die was fixed from that design's outline
-at 21,572 um2 (section 3.1). The drain candidates of section 2.8 and the
+(50,212 cells, run place-2). The die was fixed at 21,572 um2 from the outline
+of the frozen RTL (run route-1, section 3.1). The drain candidates of section 2.8 and the
 lookup bits of the snoop port's head and skid registers (section 2.9) added
 263 um2 of synthesized area at 40 entries, and the outline at 56% then grew
 to 22,061 um2 (run route-13). ``COMBINE_ENTRIES`` is therefore 36, the
 largest even value whose outline at 56% fits the die. The table below gives
 the synthesized cells by unit at 40 entries (run route-13) and at 36 (run
-entries-1, whose figures run route-14 repeats).
+route-15, with the aged line first in the drain of section 2.8).
 
 ========================  ============  ============  ==========
 Unit (instance)           Cells at 40   Cells at 36   Flops at 36
 ========================  ============  ============  ==========
-``u_combine``             23,655        21,551        3,279
-``u_tracker``             8,589         8,620         1,572
-``u_drain``               6,610         6,389         1,718
+``u_combine``             23,655        21,493        3,279
+``u_tracker``             8,589         8,626         1,572
+``u_drain``               6,610         6,593         1,719
 ``u_rwd_ingress``         5,402         5,402         1,569
-``u_packer``              3,322         3,305         760
+``u_packer``              3,322         3,294         760
 ``u_queue``               2,937         2,920         514
 ``u_regs``                1,733         1,708         298
 ``u_line_store``          1,354         1,354         591
 Seven others              1,971         1,971         369
-Total                     55,573        53,220        10,670
-Cell area                 8,068 um2     7,710 um2
+Total                     55,573        53,361        10,671
+Cell area                 8,068 um2     7,732 um2
 ========================  ============  ============  ==========
 
 The seven others are ``u_snoop_ingress``, ``u_ring_node``, ``u_decide``,
 ``u_birsp_ingress``, the three reset synchronizers and the top level. One
 combine entry costs about 590 cells and 90 um2. At 38 entries the cell area
-is 7,904 um2, whose outline at 56% exceeds the die. The line macros are 64
+is 7,904 um2 (run entries-1), whose outline at 56% exceeds the die. The line macros are 64
 deep, so every allowed value fits. Throughput does not depend on the number
 of entries, and the merge rate falls with it.
 
