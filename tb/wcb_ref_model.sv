@@ -26,6 +26,10 @@ package wcb_ref_model;
   localparam int        TRACKER_ENTRIES   = 24;
   localparam bit [9:0]  IDLE_TIMEOUT_RESET = 10'd64;
 
+  // The design's COMBINE_ENTRIES; HIGH_WATER resets to eight below it
+  localparam int        COMBINE_ENTRIES   = 36;
+  localparam bit [5:0]  HIGH_WATER_RESET  = 6'(COMBINE_ENTRIES - 8);
+
   // Counter slots, in register order from WRITES
   localparam int COUNT_WRITES  = 0;
   localparam int COUNT_SNOOPS  = 1;
@@ -192,10 +196,8 @@ package wcb_ref_model;
     longint        count[8];
     bit            flush;
     bit [9:0]      idle_timeout = IDLE_TIMEOUT_RESET;
-    bit [5:0]      high_water;
-    bit [5:0]      high_water_reset;
-    bit            high_water_known;
-    int            combine_entries = 48;
+    bit [5:0]      high_water = HIGH_WATER_RESET;
+    int            combine_entries = COMBINE_ENTRIES;
     bit            register_known[4] = '{1, 1, 1, 1};
 
     // Lookups in progress, by id
@@ -251,7 +253,7 @@ package wcb_ref_model;
       for (int i = 0; i < 8; i++) count[i] = 0;
       flush = 0;
       idle_timeout = IDLE_TIMEOUT_RESET;
-      if (high_water_known) high_water = high_water_reset;
+      high_water = HIGH_WATER_RESET;
       for (int i = 0; i < 4; i++) register_known[i] = 1;
       for (int i = 0; i < 4; i++) lookups[i] = null;
     endfunction
@@ -718,15 +720,6 @@ package wcb_ref_model;
       return addr == REG_CONTROL || addr == REG_IDLE_TIMEOUT || addr == REG_HIGH_WATER;
     endfunction
 
-    function void take_high_water_reset(bit [31:0] value);
-      if (value[31:6] != 0 || value < 24 || value > 40)
-        fail($sformatf("HIGH_WATER reset value %0d is not COMBINE_ENTRIES-8 for 32 to 48 entries", value));
-      high_water_reset = value[5:0];
-      high_water = value[5:0];
-      high_water_known = 1;
-      combine_entries = value + 8;
-    endfunction
-
     // Checks the response to one of this node's requests against the model
     function void check_ring_response(ring_request r, bit [47:0] got, bit [5:0] node, int pending_lookup);
       bit [1:0]  kind = r.packet[41:40];
@@ -776,13 +769,7 @@ package wcb_ref_model;
         REG_ID:           expect_data = ID_VALUE;
         REG_CONTROL:      expect_data = {31'h0, flush};
         REG_IDLE_TIMEOUT: expect_data = {22'h0, idle_timeout};
-        REG_HIGH_WATER: begin
-          if (!high_water_known) begin
-            take_high_water_reset(data);
-            return;
-          end
-          expect_data = {26'h0, high_water};
-        end
+        REG_HIGH_WATER:   expect_data = {26'h0, high_water};
         REG_EPOCH:        expect_data = {30'h0, epoch};
         REG_STATUS: begin
           check_status(data, r.quiet, pending_lookup);

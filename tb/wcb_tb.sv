@@ -1469,6 +1469,9 @@ module wcb_tb;
     check_stream_partials("whole-line stream, 1 partial line in 20");
     flush_lines();
 
+    // Whole-line streams whose partial lines leave as aged lines
+    aged_partial_streams();
+
     drain_order_steps();
     set_register(REG_IDLE_TIMEOUT, 0);
 
@@ -2790,6 +2793,10 @@ module wcb_tb;
     answer(s1, 3);
     wait_lookups(done_before + 2, 60);
 
+    // No free combine entry
+    merges_into_full_buffer();
+    freed_entry_reuse();
+
     // Random traffic with both readies random
     auto_birsp = 1;
     birsp_delay_min = 3;
@@ -2932,6 +2939,10 @@ module wcb_tb;
     set_register(REG_CONTROL, 0);
     set_register(REG_IDLE_TIMEOUT, 64);
     auto_birsp = 1;
+
+    // HIGH_WATER after resets, and the live count at every entry
+    high_water_after_resets();
+    live_count_to_entries();
 
     // Ring resets alone that meet accesses of this node
     ring_reset_response_sweep();
@@ -3113,6 +3124,284 @@ module wcb_tb;
     gen_mode = GEN_NONE;
     set_register(REG_HIGH_WATER, entries - 8);
     finish_test();
+  endtask
+
+  // ==========================================================================
+  // Combine entries at their count, and the aged line
+  // ==========================================================================
+
+  // A partial line in a stream of new lines at one per cycle is decided one
+  // cycle after its transfer and aged by the 95th later allocation, 95 cycles
+  // on. The allocation and the registered candidates take a cycle each, and
+  // the DRAM transfer comes four cycles after the choice.
+  localparam int AGED_LINE_BOUND = 1 + 95 + 1 + 1 + 4;
+
+  // A freed entry is taken two cycles after its DRAM transfer, and the NDR
+  // beat follows that decision by seven cycles
+  localparam int REUSE_NDR_GAP = 2 + 7;
+
+  // Partial lines of the last whole-line stream. A line with 95 stream writes
+  // after it must leave as an aged line, the others leave at the flush.
+  task automatic check_aged_partials(string name, int last_id);
+    int     aged = 0;
+    int     best = AGED_LINE_BOUND;
+    int     worst = 0;
+    int     late = 0;
+    int     wrong = 0;
+    longint first_late = -1;
+    longint newest = 0;
+    if (ready_low_cycles != 0)
+      bench_fail($sformatf("%s: rwd_ready low in %0d cycles after warm-up, first in cycle %0d", name, ready_low_cycles, ready_low_first));
+    foreach (stream_other_ids[i]) if (last_id - stream_other_ids[i] >= 95) newest = write_of(stream_other_ids[i]).accept_cycle;
+    while (cycle <= newest + AGED_LINE_BOUND) @(negedge clk);
+    foreach (stream_other_ids[i]) begin
+      write_record w = write_of(stream_other_ids[i]);
+      longint      stay = w.dram_cycle - w.accept_cycle;
+      if (last_id - stream_other_ids[i] < 95) continue;
+      aged++;
+      if (w.dram_cycle < 0 || stay > AGED_LINE_BOUND) begin
+        if (late == 0) first_late = w.accept_cycle;
+        late++;
+      end else begin
+        if (stay > worst) worst = stay;
+        if (stay < best) best = stay;
+      end
+    end
+    if (late != 0)
+      bench_fail($sformatf("%s: %0d of %0d aged partial lines not on the DRAM port within %0d cycles, the first written in cycle %0d",
+                           name, late, aged, AGED_LINE_BOUND, first_late));
+
+    // Every partial line in one transfer, with its own mask
+    flush_lines();
+    foreach (stream_other_ids[i]) begin
+      write_record w = write_of(stream_other_ids[i]);
+      if (model.transfers_of(w.addr) != 1 || !model.dram_mask.exists(w.addr)) wrong++;
+      else if (model.dram_mask[w.addr] != w.enable) wrong++;
+    end
+    if (wrong != 0) bench_fail($sformatf("%s: %0d partial lines not in one DRAM transfer with their own mask", name, wrong));
+    $display("NOTE %s: %0d aged partial lines on the DRAM port %0d to %0d cycles after their write (bound %0d)",
+             name, aged, best, worst, AGED_LINE_BOUND);
+  endtask
+
+  // Whole-line streams with one partial line per period, at the default
+  // registers, then with the idle timeout off
+  task automatic aged_partial_streams();
+    string name;
+    set_register(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    set_register(REG_HIGH_WATER, HIGH_WATER_RESET);
+    stream_whole = 1;
+    stream_other = 1;
+    stream_lookups = 0;
+    for (int period = 127; period <= 130; period++) begin
+      name = $sformatf("whole-line stream, 1 partial line in %0d", period);
+      stream_period = period;
+      stream_windows(name);
+      check_aged_partials(name, next_write_id - 1);
+    end
+
+    set_register(REG_IDLE_TIMEOUT, 0);
+    name = "whole-line stream, 1 partial line in 64, idle timeout 0";
+    stream_period = 64;
+    stream_windows(name);
+    check_aged_partials(name, next_write_id - 1);
+    set_register(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+  endtask
+
+  // HIGH_WATER after a long and a short core reset alone, a ring reset alone,
+  // which keeps it, and both resets together
+  task automatic high_water_after_resets();
+    string     kinds[4] = '{"a core reset alone", "a 1.5 ns core reset alone", "a ring reset alone", "both resets together"};
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] expected;
+    int        waited;
+    foreach (kinds[k]) begin
+      value = 32'h15 + k;
+      set_register(REG_HIGH_WATER, value);
+      case (k)
+        0: core_reset_pulse(200.0);
+        1: core_reset_pulse(1.5);
+        2: ring_reset_pulse(40.0);
+        default: fork
+          core_reset_pulse(100.0);
+          ring_reset_pulse(60.0);
+        join
+      endcase
+      waited = 0;
+      while (k != 2 && core_state == CORE_RUN && waited < 20) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_recovered();
+      get_register(REG_HIGH_WATER, data);
+      expected = (k == 2) ? value : 32'(HIGH_WATER_RESET);
+      if (data != expected) bench_fail($sformatf("HIGH_WATER reads %0d after %s, expected %0d", data, kinds[k], expected));
+      $display("NOTE HIGH_WATER reads %0d after %s", data, kinds[k]);
+    end
+    set_register(REG_HIGH_WATER, HIGH_WATER_RESET);
+  endtask
+
+  // Partial writes to new lines until every entry is live, with the mark and
+  // the idle timeout off, so that none drains
+  task automatic fill_entries(ref bit [45:0] lines[$], ref int ids[$]);
+    int drained = 0;
+    set_register(REG_IDLE_TIMEOUT, 0);
+    set_register(REG_HIGH_WATER, 63);
+    flush_lines();
+    lines.delete();
+    ids.delete();
+    for (int i = 0; i < COMBINE_ENTRIES; i++) begin
+      lines.push_back(fresh_line());
+      ids.push_back(send_write(lines[i], partial_enable()));
+    end
+    foreach (ids[i]) wait_ndr(ids[i]);
+    wait_cycles(30);
+    foreach (lines[i]) if (model.transfers_of(lines[i]) != 0) drained++;
+    if (drained != 0) bench_fail($sformatf("%0d of %0d open lines drained with no reason to", drained, COMBINE_ENTRIES));
+  endtask
+
+  function automatic int live_lines(int ids[$]);
+    int total = 0;
+    foreach (ids[i]) if (write_of(ids[i]).dram_cycle < 0) total++;
+    return total;
+  endfunction
+
+  task automatic flush_to_defaults();
+    flush_lines();
+    set_register(REG_HIGH_WATER, HIGH_WATER_RESET);
+    set_register(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+  endtask
+
+  // STATUS counts every entry live, and a write to one line more waits for
+  // the oldest line to leave
+  task automatic live_count_to_entries();
+    bit [45:0]   lines[$];
+    int          ids[$];
+    int          extra;
+    longint      first = -1;
+    bit [31:0]   data;
+    write_record w;
+    fill_entries(lines, ids);
+    quiet = 1;
+    get_register(REG_STATUS, data);
+    quiet = 0;
+    if (data[5:0] != COMBINE_ENTRIES)
+      bench_fail($sformatf("STATUS counts %0d live entries with %0d lines open, expected %0d", data[5:0], COMBINE_ENTRIES, COMBINE_ENTRIES));
+
+    // One line more
+    extra = send_write(fresh_line(), partial_enable());
+    wait_ndr(extra);
+    wait_cycles(30);
+    foreach (ids[i]) begin
+      longint at = write_of(ids[i]).dram_cycle;
+      if (at >= 0 && (first < 0 || at < first)) first = at;
+    end
+    w = write_of(extra);
+    if (first < 0 || write_of(ids[0]).dram_cycle != first)
+      bench_fail($sformatf("oldest line not the first to leave for a write to line %0d (oldest line in cycle %0d, first transfer in cycle %0d)",
+                           COMBINE_ENTRIES + 1, write_of(ids[0]).dram_cycle, first));
+    if (first < 0 || w.ndr_cycle <= first)
+      bench_fail($sformatf("write to line %0d completed in cycle %0d, before any entry was freed (first DRAM transfer in cycle %0d)",
+                           COMBINE_ENTRIES + 1, w.ndr_cycle, first));
+    ids.push_back(extra);
+    quiet = 1;
+    get_register(REG_STATUS, data);
+    quiet = 0;
+    if (data[5:0] != live_lines(ids))
+      bench_fail($sformatf("STATUS counts %0d live entries, expected %0d", data[5:0], live_lines(ids)));
+    $display("NOTE STATUS counted %0d live entries; a write to line %0d waited from cycle %0d, %0d lines left, first in cycle %0d, and its NDR followed in cycle %0d",
+             COMBINE_ENTRIES, COMBINE_ENTRIES + 1, w.accept_cycle, COMBINE_ENTRIES + 1 - live_lines(ids), first, w.ndr_cycle);
+    flush_to_defaults();
+  endtask
+
+  // Merges into the lines of a full buffer, one presented in every cycle.
+  // Each takes two cycles of the write port and drains nothing.
+  task automatic merges_into_full_buffer();
+    bit [45:0] lines[$];
+    int        ids[$];
+    int        merges[$];
+    int        count = 240;
+    int        skip = 4;
+    int        split = 0;
+    int        gaps[int];
+    longint    drains;
+    longint    span;
+    bit [31:0] data;
+    string     spread = "";
+    fill_entries(lines, ids);
+    drains = model.count[COUNT_DRAINS];
+    for (int i = 0; i < count; i++) merges.push_back(send_write(lines[i % COMBINE_ENTRIES], partial_enable()));
+    wait_cycles(100);
+    get_register(REG_STATUS, data);
+    if (data[5:0] != COMBINE_ENTRIES)
+      bench_fail($sformatf("STATUS counts %0d live entries during merges into a full buffer, expected %0d", data[5:0], COMBINE_ENTRIES));
+    foreach (merges[i]) wait_ndr(merges[i]);
+    wait_cycles(30);
+    quiet = 1;
+    get_register(REG_STATUS, data);
+    quiet = 0;
+    if (data[5:0] != COMBINE_ENTRIES)
+      bench_fail($sformatf("STATUS counts %0d live entries after merges into a full buffer, expected %0d", data[5:0], COMBINE_ENTRIES));
+    if (model.count[COUNT_DRAINS] != drains)
+      bench_fail($sformatf("%0d lines drained during %0d merges into a full buffer", model.count[COUNT_DRAINS] - drains, count));
+
+    // Acceptance rate once the skid buffer is full
+    for (int i = skip + 1; i < count; i++) gaps[write_of(merges[i]).accept_cycle - write_of(merges[i - 1]).accept_cycle]++;
+    foreach (gaps[g]) spread = {spread, $sformatf(" %0d of %0d cycles", gaps[g], g)};
+    span = write_of(merges[count - 1]).accept_cycle - write_of(merges[skip]).accept_cycle;
+    if (span != 2 * (count - 1 - skip))
+      bench_fail($sformatf("%0d merges into a full buffer accepted over %0d cycles, expected %0d", count - 1 - skip, span, 2 * (count - 1 - skip)));
+    $display("NOTE merges into a full buffer: %0d accepted in %0d cycles after the first %0d, gaps%s", count - 1 - skip, span, skip + 1, spread);
+    flush_to_defaults();
+    foreach (lines[i]) if (model.transfers_of(lines[i]) != 1) split++;
+    if (split != 0) bench_fail($sformatf("%0d of %0d lines with merges not in exactly one transfer", split, COMBINE_ENTRIES));
+  endtask
+
+  // A write to a new line with every entry open waits for the oldest line,
+  // three times, topping the buffer up in between
+  task automatic freed_entry_reuse();
+    bit [45:0] lines[$];
+    int        ids[$];
+    fill_entries(lines, ids);
+    for (int trial = 0; trial < 3; trial++) begin
+      int          oldest = -1;
+      int          first_index = -1;
+      int          waiting;
+      int          id;
+      longint      first = -1;
+      write_record w;
+      foreach (ids[i]) if (oldest < 0 && write_of(ids[i]).dram_cycle < 0) oldest = i;
+      waiting = send_write(fresh_line(), partial_enable());
+      wait_ndr(waiting);
+      w = write_of(waiting);
+      foreach (ids[i]) begin
+        longint at = write_of(ids[i]).dram_cycle;
+        if (at >= w.accept_cycle && (first < 0 || at < first)) begin
+          first = at;
+          first_index = i;
+        end
+      end
+      if (first_index != oldest)
+        bench_fail($sformatf("reuse %0d: line %0d of the allocation order left first, the oldest open line is %0d", trial, first_index, oldest));
+      if (first < 0 || w.ndr_cycle - first != REUSE_NDR_GAP)
+        bench_fail($sformatf("reuse %0d: NDR beat of the waiting write in cycle %0d, %0d cycles after the oldest line's DRAM transfer, expected %0d",
+                             trial, w.ndr_cycle, w.ndr_cycle - first, REUSE_NDR_GAP));
+      $display("NOTE reuse %0d: write transferred in cycle %0d, oldest line on the DRAM port %0d cycles later, NDR beat %0d cycles after that",
+               trial, w.accept_cycle, first - w.accept_cycle, w.ndr_cycle - first);
+
+      // Back to every entry open
+      wait_cycles(30);
+      lines.push_back(w.addr);
+      ids.push_back(waiting);
+      while (live_lines(ids) < COMBINE_ENTRIES) begin
+        lines.push_back(fresh_line());
+        id = send_write(lines[$], partial_enable());
+        ids.push_back(id);
+        wait_ndr(id);
+      end
+      wait_cycles(30);
+    end
+    flush_to_defaults();
   endtask
 
   // ==========================================================================
