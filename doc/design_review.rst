@@ -8,20 +8,26 @@ after it was changed for the lookup port, two NDRs per completion queue row,
 sequence stamps and the held core reset. A fourth review covered the drain
 of the oldest lines, the lookup's wait for snoops in the snoop port, the
 epoch's overlap rule and the ring reset of the register handshake, after
-the RTL was mended for four faults seen at the ports. Each review read only the
-requirements and the plan as it then stood, recomputed the budgets by hand
-and worked concrete cases through the design step by step. The cases covered
+the RTL was mended for four faults seen at the ports. A fifth review covered
+everything that depends on the number of combine entries, when it went from
+40 to 36. Each review read only the requirements and the plan as it then
+stood, recomputed the budgets by hand and worked concrete cases through the
+design step by step. The cases covered
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the block's own ordering and
-reset hazards. Nothing was run. Only faults that could be shown with a
-failing case were kept.
+reset hazards. The fifth review also ran a small cycle model of the drain
+rules of its own, outside the project; the others ran nothing. Only faults
+that could be shown with a failing case were kept.
 
 Rows R1 to R10 come from the first review, rows S1 to S5 from the second,
 rows T1 to T15 from the third and rows U1 to U10 from the fourth, which read
 the requirements, the specification and the interface document of commit
 004d3f3 and worked its cases by hand. Its rows are covered by the bench of
 commit 87bd745, whose runs pass on the RTL of commit 2061aca; U2's test also
-fails on the RTL of commit 438b462, as stated in its row. Rows M1 to M3 are the counterexamples that the
+fails on the RTL of commit 438b462, as stated in its row. Rows V1 to V5 come
+from the fifth review, which read the documents of commit d70c95b. Their
+tests are in the bench of commit 6dd2769, whose runs pass on the RTL of
+commit bc98323. Rows M1 to M3 are the counterexamples that the
 protocol models found against the specification or its environment (spec
 2.15). Every fix is now part of the specification (spec) or the interface
 document (interface) at the section named. The last column names the
@@ -207,11 +213,11 @@ are listed below.
 |                      | clear wins over the snoop's lookup |          | head move moves with the snoop |                        |
 |                      | bit.                               |          | (spec 2.9)                     |                        |
 +----------------------+------------------------------------+----------+--------------------------------+------------------------+
-| U4. Idle bound       | A write that waits in the port, a  | minor    | Bound taken with the value at  | not tested; the idle   |
-|                      | line written while IDLE_TIMEOUT    |          | the write, from the transfer   | drain of partial is    |
-|                      | was 0, and four lines that expire  |          | of a write that did not wait,  | from a write that does |
-|                      | together each pass the             |          | and from the NDR beat          | not wait               |
-|                      | IDLE_TIMEOUT+7 bound.              |          | (interface 4.9)                |                        |
+| U4. Idle bound       | A write that waits in the port, a  | minor    | Bound taken with the value at  | partial (passes: lone, |
+|                      | line written while IDLE_TIMEOUT    |          | the write, from the transfer   | waiting and zero-value |
+|                      | was 0, and four lines that expire  |          | of a write that did not wait,  | lines, a changed       |
+|                      | together each pass the             |          | and from the NDR beat          | value; four lines due  |
+|                      | IDLE_TIMEOUT+7 bound.              |          | (interface 4.9)                | together, one a cycle) |
 +----------------------+------------------------------------+----------+--------------------------------+------------------------+
 | U5. Window stall     | Specification 2.2, 2.4 and 2.8     | minor    | Every allocation stalls while  | not tested; the RTL's  |
 | stated three ways    | disagree on whether HELD           |          | 126 numbers are outstanding,   | single stall condition |
@@ -241,4 +247,31 @@ are listed below.
 | U10. Acknowledge in  | A read acknowledged during a core  | minor    | None needed: the acknowledge   | core_reset (passes, 41 |
 | a core reset         | reset would carry the reset value  |          | rises only while the core is   | rst_n falls in 1 ns    |
 |                      | 64.                                |          | out of reset (spec 2.12)       | steps)                 |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| V1. Aged partial     | Whole lines to new lines at one    | serious  | The aged oldest line drains    | partial (passes on     |
+| line behind whole    | per cycle with one partial line in |          | ahead of every other class     | bc98323; fails on      |
+| lines                | 130: the oldest partial line loses |          | (spec 2.8)                     | 67fd5d2 with 960 to    |
+|                      | every choice to the whole lines,   |          |                                | 972 writes per window) |
+|                      | 126 numbers fill the window and    |          |                                |                        |
+|                      | writes stall with entries free     |          |                                |                        |
+|                      | (985 per 1,000 cycles in the       |          |                                |                        |
+|                      | review's model).                   |          |                                |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| V2. Two die outlines | Section 7.2 named place-2's        | minor    | Die of the frozen RTL named as | floorplan check and    |
+|                      | outline as the die budget, section |          | the budget, the 36-entry       | the die area goal (run |
+|                      | 1 gave place-2's core and section  |          | outline in sections 1, 3.1 and | route-15)              |
+|                      | 3.4 a third core height.           |          | 3.4 (spec 7.2)                 |                        |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| V3. HIGH_WATER reset | The interface document gave the    | minor    | Reset value 28 and the live    | registers (passes,     |
+| value                | reset value only as                |          | count's range 0 to 36 stated   | exact reset value, 36  |
+|                      | COMBINE_ENTRIES-8, and never the   |          | (interface 4.9, 7.3, 7.4)      | live entries, 37th     |
+|                      | count.                             |          |                                | write waits)           |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| V4. Merge with no    | Section 2.4 said that merges never | minor    | Idle cycle stated in section   | backpressure (passes,  |
+| free entry           | stall, section 2.2 that each costs |          | 2.4 (spec 2.2, 2.4)            | 235 merges in 470      |
+|                      | an idle cycle.                     |          |                                | cycles)                |
++----------------------+------------------------------------+----------+--------------------------------+------------------------+
+| V5. Reuse of a freed | Section 2.7 reads as reuse one     | minor    | Free from t+1, allocated from  | backpressure (passes,  |
+| entry                | cycle after the DRAM transfer,     |          | t+2 (spec 2.2, 2.7)            | NDR beat 9 cycles      |
+|                      | section 2.2 as two.                |          |                                | after the transfer)    |
 +----------------------+------------------------------------+----------+--------------------------------+------------------------+
