@@ -42,9 +42,9 @@ Snoop tracker              24 entries
 Lookup slots               4
 Macros                     eleven ``fakeregfile_64x64``, one ``fakeregfile_32x46``
 Macro area                 2,677 um2
-Standard cells             50,212 at synthesis (run place-2)
+Standard cells             53,361 at synthesis (run route-15)
 Starting utilization       56%, outline 1.3:1
-Core outline               122.634 x 159.570 um (run place-2)
+Core outline               124.416 x 161.730 um (run route-15)
 Peak power                 60 to 90 mW at the typical corner (first estimate)
 =========================  ==================================================
 
@@ -677,20 +677,24 @@ taken as the synthesized cell area plus 1.1 times the growth of replacing
 each flop by its scan twin. The factor covers the inverters and output
 buffers of the chains.
 
-The floorplan of the frozen RTL (run route-1, commit 3c0c60a) gave the outline
-below. The outline follows each synthesis, so it is recomputed whenever the
-RTL changes.
+The outline follows each synthesis, so it is recomputed whenever the RTL
+changes. The die of the frozen RTL (run route-1, commit 3c0c60a) is the
+budget, and the design at 36 combine entries (run route-15, commit bc98323)
+fits inside it, as the table below shows. The scan netlist's cell area is
+the floorplan check's count, without the port buffers.
 
-==============================  ===========================================
-Item                            Value
-==============================  ===========================================
-Synthesized cell area           7,806 um2
-Scan netlist cell area          8,681 um2
-Macro area                      2,677 um2
-Core                            124.956 x 162.540 um (20,310 um2)
-Die                             129.276 x 166.860 um (21,571 um2)
-Starting utilization            55.9%
-==============================  ===========================================
+==============================  ========================  ========================
+Item                            Frozen RTL (route-1)      36 entries (route-15)
+==============================  ========================  ========================
+Synthesized cell area           7,806 um2                 7,732 um2
+Scan netlist cell area          8,681 um2                 8,700 um2
+Macro area                      2,677 um2                 2,677 um2
+Core                            124.956 x 162.540 um      124.416 x 161.730 um
+                                (20,310 um2)              (20,122 um2)
+Die                             129.276 x 166.860 um      128.736 x 166.050 um
+                                (21,571 um2)              (21,377 um2)
+Starting utilization            55.9%                     56.5%
+==============================  ========================  ========================
 
 3.2 Regions
 -----------
