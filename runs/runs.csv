@@ -75,3 +75,4 @@ signoff-15,74db08f,signoff (--record),20.1,0,2.3,0,0,10550,"sign-off command on 
 ci-15,1d17e4d,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME: ci: 9 passed, 1 failed (views-check-fails: the good abstract of the placed database fails the outline item, from the die area miss)"
 entries-1,89dd2e2,synthesis,,,,,,7710,"make synth of 12d39d6 and 89dd2e2 at 40, 38 and 36 combine entries side by side: 7806, 8068, 7904 and 7710 um2 (53492, 55573, 54359, 53220 cells); the mended drain and lookup logic adds 263 um2 at 40 entries; 36 entries is the largest even value whose outline at 56% fits the 21572 um2 die (commit 67fd5d2)"
 route-14,67fd5d2,stopped in global placement,,,,,,7710,"make signoff from a clean checkout of 67fd5d2 (36 combine entries): outline 128.628 x 166.050 um at 56% (synthesized cells 7709.7 um2, 53220 cells); stopped after 10 minutes when the design review of 36 entries showed the write-port stall behind an aged partial line (fixed in bc98323)"
+function-7,6dd2769,bench,,,,,,,"bench at 36 entries: whole-line streams with one partial line in 127 to 130 take 960 to 972 writes per 1000 cycles on 67fd5d2 and 1000 on bc98323 (aged line first); HIGH_WATER reset 28, STATUS up to 36, merge into a full buffer, entry reuse and the idle bound tested; coverage 99.6/98.7%, mutants 30 of 30, control 20 of 20"
