@@ -1773,10 +1773,319 @@ module wcb_tb;
     check_drain_order("aging");
     if (!ordered_gone[aged]) bench_fail("open line still open after 95 later allocations");
     if (ordered_gone[aged + 1]) bench_fail("newest open line drained with the buffer below the high-water mark");
+    set_register(REG_HIGH_WATER, 0);
+    wait_settled();
+    check_drain_order("aging");
+
+    // Closed numbers among open lines
+    closed_number_before_younger();
+    closed_numbers_in_runs(1);
+    closed_numbers_in_runs(2);
+    oldest_line_written_whole();
 
     drain_log_on = 0;
     set_register(REG_HIGH_WATER, entries - 8);
     flush_lines();
+  endtask
+
+  // Lines of one closed-number step in allocation order, whether each was
+  // written as an open line, and whether it leaves by another rule during
+  // the drain. A closed number is a line that left before the drain.
+  bit [45:0] numbered_lines[$];
+  int        numbered_index[bit [45:0]];
+  bit        numbered_open[$];
+  bit        numbered_other[$];
+
+  function automatic void numbered_clear();
+    numbered_lines.delete();
+    numbered_index.delete();
+    numbered_open.delete();
+    numbered_other.delete();
+  endfunction
+
+  function automatic int numbered_write(bit open);
+    bit [45:0] line = fresh_line();
+    numbered_index[line] = numbered_lines.size();
+    numbered_lines.push_back(line);
+    numbered_open.push_back(open);
+    numbered_other.push_back(0);
+    if (open) return send_write(line, sparse_enable(2));
+    return send_write(line, '1, 4'h1);
+  endfunction
+
+  // Oldest-line rule of the drain that started at cycle since, replayed from
+  // the DRAM port. With dram_ready held high every line is accepted four
+  // cycles after its choice, so transfer cycles stand for choice cycles.
+  //
+  // The pointer rests on the oldest open line before the drain. The line
+  // selected in a cycle is the one at the pointer, or the next one when the
+  // line at the pointer left in the cycle before. An open selected line must
+  // be the one taken unless a line leaves by another rule, and a closed one
+  // leaves the choice free. Taking the selected line moves the pointer on by
+  // one, and the pointer never passes an open line.
+  //
+  // The rule does not settle whether the pointer leaves a closed number in a
+  // cycle that takes another line, so both positions are kept from there on
+  // and a transfer fails only when no kept position allows it. Each closed
+  // number, and each line that leaves by another rule during the drain, can
+  // let one line leave while an older open line waits. With steady set the
+  // drain condition holds from the first transfer to the last, so a cycle
+  // without a transfer while the selected line is open fails as well.
+  function automatic void check_oldest_rule(string step, longint since, bit steady);
+    int     total = numbered_lines.size();
+    bit     waiting[$];
+    longint taken[$];
+    int     taken_at[longint];
+    bit     pointers[$];
+    int     rest = -1;
+    int     youngest = -1;
+    longint first = -1;
+    longint last = -1;
+    int     closed = 0;
+    int     out_of_order = 0;
+    int     free_cycles = 0;
+
+    // Lines open at the start and the transfers since
+    foreach (numbered_lines[n]) begin
+      longint at = -1;
+      if (model.transfers_of(numbered_lines[n]) != 0) at = model.last_dram_of(numbered_lines[n]);
+      if (numbered_open[n] && model.transfers_of(numbered_lines[n]) > 1)
+        bench_fail($sformatf("%s: line %0d of the allocation order drained twice", step, n));
+      waiting.push_back(numbered_open[n] && !(at >= 0 && at < since));
+      taken.push_back(at >= since ? at : -1);
+      if (at >= since) taken_at[at] = n;
+      if (waiting[n] && rest < 0) rest = n;
+      if (waiting[n]) youngest = n;
+    end
+    for (int k = 0; k < drain_log.size(); k++) begin
+      longint at = model.last_dram_of(drain_log[k]);
+      if (at >= since && !numbered_index.exists(drain_log[k])) taken_at[at] = -1;
+    end
+    foreach (taken_at[at]) begin
+      if (first < 0 || at < first) first = at;
+      if (at > last) last = at;
+    end
+    for (int n = rest; rest >= 0 && n < youngest; n++) if (!waiting[n]) closed++;
+    foreach (numbered_other[n]) if (numbered_other[n] && taken[n] >= 0) closed++;
+    for (int p = 0; p <= total; p++) pointers.push_back(p == (rest < 0 ? total : rest));
+
+    for (longint t = first; first >= 0 && t <= last; t++) begin
+      int chosen = taken_at.exists(t) ? taken_at[t] : -2;
+      bit other = chosen == -1 || (chosen >= 0 && numbered_other[chosen]);
+      bit next[$];
+      bit explained = 0;
+      bit constrained = 0;
+      int expected = -1;
+      for (int p = 0; p <= total; p++) next.push_back(0);
+
+      for (int p = 0; p <= total; p++) begin
+        int selected = p;
+        bit open_line;
+        if (!pointers[p]) continue;
+        if (p < total && taken[p] == t - 1) selected = p + 1;
+        open_line = selected < total && waiting[selected] && !(taken[selected] >= 0 && taken[selected] < t);
+        if (open_line) begin
+          constrained = 1;
+          if (expected < 0) expected = selected;
+          if (chosen != selected && !other && !(chosen == -2 && !steady)) continue;
+        end
+        explained = 1;
+        if (open_line && chosen == selected) begin
+          next[p + 1] = 1;
+        end else begin
+          next[p] = 1;
+          if (p < total && !(waiting[p] && !(taken[p] >= 0 && taken[p] <= t))) next[p + 1] = 1;
+        end
+      end
+      if (!constrained) free_cycles++;
+
+      if (!explained) begin
+        if (chosen == -2)
+          bench_fail($sformatf("%s: no line drained in cycle %0d while line %0d of the allocation order was selected by the oldest-line rule",
+                               step, t, expected));
+        else
+          bench_fail($sformatf("%s: line %0d of the allocation order drained in cycle %0d where the oldest-line rule selects line %0d",
+                               step, chosen, t, expected));
+        break;
+      end
+      pointers = next;
+
+      // Left while an older open line waited
+      if (chosen >= 0 && !other) begin
+        for (int n = 0; n < chosen; n++) begin
+          if (waiting[n] && (taken[n] < 0 || taken[n] > t)) begin
+            out_of_order++;
+            break;
+          end
+        end
+      end
+    end
+
+    if (out_of_order > closed)
+      bench_fail($sformatf("%s: %0d lines drained out of allocation order against %0d closed numbers", step, out_of_order, closed));
+    $display("NOTE drain order, %s: %0d out of allocation order against %0d closed numbers, choice free in %0d cycles",
+             step, out_of_order, closed, free_cycles);
+  endfunction
+
+  // Lowers the mark, checks the oldest-line rule and the number drained, then
+  // empties the buffer of open lines in the same way
+  task automatic drain_numbered(string step, int mark, int held);
+    longint since;
+    int     open_lines = 0;
+    int     drained = 0;
+    foreach (numbered_lines[n]) begin
+      if (numbered_open[n] && model.transfers_of(numbered_lines[n]) != 0)
+        bench_fail($sformatf("%s: open line %0d drained below the high-water mark", step, n));
+      if (!numbered_open[n] && model.transfers_of(numbered_lines[n]) != 1)
+        bench_fail($sformatf("%s: line %0d, a closed number, had not left before the drain", step, n));
+      open_lines += numbered_open[n];
+    end
+
+    since = cycle;
+    set_register(REG_HIGH_WATER, mark);
+    wait_settled();
+    check_oldest_rule(step, since, 1);
+    foreach (numbered_lines[n]) if (numbered_open[n]) drained += model.transfers_of(numbered_lines[n]);
+    if (drained < open_lines + held - mark || drained > open_lines + held - mark + 5)
+      bench_fail($sformatf("%s: %0d of %0d live lines drained against a high-water mark of %0d", step, drained, open_lines + held, mark));
+    $display("NOTE drain order, %s: %0d of %0d open lines drained to a mark of %0d", step, drained, open_lines, mark);
+
+    since = cycle;
+    set_register(REG_HIGH_WATER, 0);
+    wait_settled();
+    check_oldest_rule({step, ", mark at zero"}, since, 1);
+    foreach (numbered_lines[n]) if (numbered_open[n] && model.transfers_of(numbered_lines[n]) != 1)
+      bench_fail($sformatf("%s: open line %0d stays with a high-water mark of 0", step, n));
+    set_register(REG_HIGH_WATER, 63);
+  endtask
+
+  // A whole line between the oldest line and the next, and two younger lines
+  // in lower entries than the lines after them. Held lines take no number,
+  // so one snoop keeps the whole line's entry taken and two more free
+  // entries ahead of the next lines for the youngest two.
+  task automatic closed_number_before_younger();
+    int plug;
+    int spares[2];
+    int spare_writes[2];
+    int plug_write;
+    int id;
+    numbered_clear();
+    set_register(REG_HIGH_WATER, 63);
+    plug = send_snoop(fresh_line(), 1);
+    foreach (spares[k]) spares[k] = send_snoop(fresh_line(), 1);
+    wait_snoop_seen(plug);
+    foreach (spares[k]) wait_snoop_seen(spares[k]);
+
+    // Oldest line, whole line, two held lines, three open lines
+    void'(numbered_write(1));
+    void'(numbered_write(0));
+    foreach (spares[k]) spare_writes[k] = send_write(snoop_of(spares[k]).addr, sparse_enable(2));
+    for (int k = 0; k < 3; k++) id = numbered_write(1);
+    wait_ndr(id);
+    wait_settled();
+
+    // Whole line's entry held, held entries freed for the youngest lines
+    plug_write = send_write(snoop_of(plug).addr, sparse_enable(2));
+    wait_ndr(plug_write);
+    foreach (spares[k]) begin
+      answer(spares[k], 3);
+      wait_dram(spare_writes[k], 100);
+    end
+    for (int k = 0; k < 2; k++) id = numbered_write(1);
+    wait_ndr(id);
+    wait_settled();
+
+    drain_numbered("closed number before younger lines", 2, 1);
+    answer(plug, 3);
+    wait_dram(plug_write, 100);
+  endtask
+
+  // Open lines with runs of closed numbers between them, each run a whole
+  // line or a line drained by its lookup. Younger lines take the entries
+  // that the whole lines free while the run is written.
+  task automatic closed_numbers_in_runs(int run);
+    string step = $sformatf("runs of %0d closed numbers", run);
+    int    pattern[$] = '{0, 0, 1, 0, 0, 1, 0, 0, 0, 2, 0, 1, 0, 0, 1, 0, 2, 0, 0, 1, 0, 0, 0, 0};
+    int    looked[$];
+    int    id;
+    numbered_clear();
+    set_register(REG_HIGH_WATER, 63);
+
+    // Run before each open line: none, whole lines, or a looked-up line first
+    foreach (pattern[i]) begin
+      if (pattern[i] == 2) begin
+        looked.push_back(numbered_lines.size());
+        id = numbered_write(1);
+        numbered_open[$] = 0;
+        for (int k = 1; k < run; k++) id = numbered_write(0);
+      end else begin
+        for (int k = 0; k < run * pattern[i]; k++) id = numbered_write(0);
+      end
+      id = numbered_write(1);
+    end
+    wait_ndr(id);
+    wait_settled();
+
+    // Looked-up lines leave before the drain
+    foreach (looked[k]) begin
+      int done_before = lookups_done;
+      send_lookup(numbered_lines[looked[k]], 8);
+      wait_lookups(done_before + 1, 60);
+    end
+    wait_settled();
+
+    drain_numbered(step, 6, 0);
+  endtask
+
+  // Every entry open, then a whole-line write to the oldest line and four
+  // writes to new lines that find no free entry. The oldest line leaves as a
+  // whole line while the waiting writes drain the oldest lines, so the next
+  // lines must follow it in order. The fourth line sits in a lower entry
+  // than the second and third, in the entry of a held line released before
+  // it.
+  task automatic oldest_line_written_whole();
+    int     entries = model.combine_entries;
+    int     spare;
+    int     spare_write;
+    int     id;
+    longint since;
+    numbered_clear();
+    set_register(REG_HIGH_WATER, 63);
+    spare = send_snoop(fresh_line(), 1);
+    wait_snoop_seen(spare);
+
+    // Oldest line, a held line, the next two lines
+    void'(numbered_write(1));
+    spare_write = send_write(snoop_of(spare).addr, sparse_enable(2));
+    void'(numbered_write(1));
+    id = numbered_write(1);
+    wait_ndr(id);
+    answer(spare, 3);
+    wait_dram(spare_write, 100);
+
+    // Every other entry
+    for (int k = 3; k < entries; k++) id = numbered_write(1);
+    wait_ndr(id);
+    wait_settled();
+    foreach (numbered_lines[n]) if (model.transfers_of(numbered_lines[n]) != 0)
+      bench_fail($sformatf("oldest line written whole: open line %0d drained below the high-water mark", n));
+
+    since = cycle;
+    numbered_other[0] = 1;
+    void'(send_write(numbered_lines[0], '1, 4'h1));
+    for (int k = 0; k < 4; k++) id = numbered_write(1);
+    wait_ndr(id);
+    wait_settled();
+    check_oldest_rule("oldest line written whole", since, 0);
+    if (model.transfers_of(numbered_lines[0]) != 1) bench_fail("oldest line written whole: it did not drain");
+
+    since = cycle;
+    set_register(REG_HIGH_WATER, 0);
+    wait_settled();
+    check_oldest_rule("oldest line written whole, mark at zero", since, 1);
+    foreach (numbered_lines[n]) if (model.transfers_of(numbered_lines[n]) != 1)
+      bench_fail($sformatf("oldest line written whole: open line %0d stays with a high-water mark of 0", n));
+    set_register(REG_HIGH_WATER, 63);
   endtask
 
   // Tops the tracker up to 24 busy entries with snoops of fresh lines
