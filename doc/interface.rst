@@ -423,8 +423,9 @@ the block.
    than the excess, because a chosen line stays live until DRAM accepts
    it. While the live entries exceed ``HIGH_WATER`` or a write waits,
    another open line can drain in place of the oldest one when that cannot
-   be taken, so each line that left by another rule can let one line leave
-   out of allocation order (specification 2.8).
+   be taken, so each line that has left ahead of the oldest one, by another
+   rule or in its place, can let one more line leave out of allocation
+   order (specification 2.8).
 5. ``CONTROL`` bit 0 (flush) is set.
 
 

@@ -392,11 +392,14 @@ older entry of its line, any ``OPEN`` entry is chosen in its place while
 the live entries exceed ``HIGH_WATER`` or a write waits for a free entry.
 An aged entry drains alone, ahead of every other class, because a stream
 of whole lines would otherwise hold it until the window fills and stalls
-every allocation. Only a choice of the selected entry moves the
-pointer, so the pointer never passes an ``OPEN`` entry. The oldest entries
+every allocation. A line chosen in place of the selected entry does not
+move the pointer, which moves on only from a number that has closed or
+whose entry has been chosen, so the pointer never passes an ``OPEN``
+entry. The oldest entries
 therefore drain one per cycle, and a run of closed numbers costs no drain,
 which matches a write per cycle to new lines. Each closed number can let
-one line leave out of allocation order. The high-water compare
+one line leave out of allocation order, including a number closed by a line
+that left out of order. The high-water compare
 takes the live count of the current cycle, including the allocation and
 the DRAM acceptance of the cycle before. A chosen entry stays live until
 DRAM accepts it, so up to five more of the oldest entries drain than the
