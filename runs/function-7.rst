@@ -65,6 +65,29 @@ Documents and their tests
 Each new check was seen to fail on a scratch copy with a wrong bound or
 count, and on changed inputs; those copies were not committed.
 
+Drain order
+-----------
+
+A drain-order test in the partial run (merged at commit 9bcd2c8) writes open
+lines with closed numbers between them (a whole line, a looked-up line, one
+and two in a row, the oldest line written whole), lowers HIGH_WATER, and
+replays the oldest-line choice of specification 2.8 from the DRAM
+transfers, which follow their choice by four cycles with ``dram_ready``
+high. Where the pointer's position is open, the replay keeps both places
+and fails a transfer only if neither allows it, so after the first such
+cycle only the bound is checked. The bound counts the numbers closed before
+the drain and the lines that leave by another rule during it, which is
+tighter than specification 2.8 (a number closed by a line that left out of
+order can let one more out); the RTL stayed within it (1 of 1, 3 of 7 and 7
+of 14 lines out of order), and these steps do not make such a chain. The
+test catches ``u_combine.oldest_moved_q`` stuck at 0 on its own as well.
+It does not cover the fall-back when the selected entry waits for an older
+entry of its line, an aged entry with closed numbers before it, or drains
+with ``dram_ready`` low. The two documents read differently on when the
+pointer moves and on which numbers can let a line out of order; both were
+rewritten (commit after 9bcd2c8). The bench passes on bc98323 with all
+tests merged; the partial run ends at 45 us of its 60 us watchdog.
+
 Function checks
 ---------------
 
