@@ -85,7 +85,7 @@ It does not cover the fall-back when the selected entry waits for an older
 entry of its line, an aged entry with closed numbers before it, or drains
 with ``dram_ready`` low. The two documents read differently on when the
 pointer moves and on which numbers can let a line out of order; both were
-rewritten (commit after 9bcd2c8). The bench passes on bc98323 with all
+rewritten (commit a2e2ae8). The bench passes on bc98323 with all
 tests merged; the partial run ends at 45 us of its 60 us watchdog.
 
 Function checks
