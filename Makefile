@@ -97,7 +97,7 @@ final: route
 # Timing and slew repair on the routed database, whose changed nets are
 # routed again (flow/eco.tcl); the flow's final report and GDS steps then
 # run again on the repaired database
-ECO_INPUTS := $(STAMPS)/final $(SETTINGS) $(SDC) flow/eco.tcl flow/eco_extract.tcl
+ECO_INPUTS := $(STAMPS)/final $(SETTINGS) $(SDC) flow/eco.tcl flow/eco_extract.tcl flow/port_registers.tcl
 ECO_RUN    := $(ORFS) do-6_1_fill do-6_1_fill.sdc \
               && $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run \
               && $(ORFS) do-6_final.sdc do-6_report do-gds

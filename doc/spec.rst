@@ -682,22 +682,21 @@ buffers of the chains.
 
 The outline follows each synthesis, so it is recomputed whenever the RTL
 changes. The die of the frozen RTL (run route-1, commit 3c0c60a) is the
-budget, and the design at 36 combine entries (run route-15, commit bc98323)
-fits inside it, as the table below shows. The scan netlist's cell area is
-the floorplan check's count, without the port buffers.
+budget, at 129.276 x 166.860 um (21,571 um2) and 55.9%. The design at 36 combine
+entries (run route-15, commit bc98323) has the outline below, inside it. The
+scan netlist's cell area is the floorplan check's count, without the port
+buffers.
 
-==============================  ========================  ========================
-Item                            Frozen RTL (route-1)      36 entries (route-15)
-==============================  ========================  ========================
-Synthesized cell area           7,806 um2                 7,732 um2
-Scan netlist cell area          8,681 um2                 8,700 um2
-Macro area                      2,677 um2                 2,677 um2
-Core                            124.956 x 162.540 um      124.416 x 161.730 um
-                                (20,310 um2)              (20,122 um2)
-Die                             129.276 x 166.860 um      128.736 x 166.050 um
-                                (21,571 um2)              (21,377 um2)
-Starting utilization            55.9%                     56.5%
-==============================  ========================  ========================
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+Synthesized cell area           7,732 um2
+Scan netlist cell area          8,700 um2
+Macro area                      2,677 um2
+Core                            124.416 x 161.730 um (20,122 um2)
+Die                             128.736 x 166.050 um (21,377 um2)
+Starting utilization            56.5%
+==============================  ===========================================
 
 3.2 Regions
 -----------

@@ -361,6 +361,99 @@ lassign [slvt_count $block] slvt_cells counted_cells
 set slvt_ceiling [expr {int(0.34 * $counted_cells)}]
 
 # ----------------------------------------------------------------------------
+# Port register clock leaves
+# ----------------------------------------------------------------------------
+
+# flow/port_balance.tcl holds the port registers within 40 ps of the mean
+# clock arrival at the global route, but the detailed route can make a leaf
+# later: in run route-15 one leaf with 11 DRAM output registers came 52.7
+# ps after the mean at SS, above the sign-off's 45.5 ps. A late leaf
+# buffer takes a faster flavour, which keeps its wires, when that brings
+# its port registers within the bound and costs no setup, hold or slew.
+source [file join $eco_dir port_registers.tcl]
+set port_bound 40.0
+
+proc port_leaf_span {net registers mean} {
+    set latest -1e9
+    set earliest 1e9
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $registers [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set pin [get_pins [$inst getName]/CLK]
+            set arrival [expr {[get_property $pin arrival_max_rise] - $mean}]
+            set latest [expr {max($latest, $arrival)}]
+            set earliest [expr {min($earliest, $arrival)}]
+        }
+    }
+    return [list $latest $earliest]
+}
+
+proc port_clock_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set previous_scene [sta::cmd_scene]
+sta::set_cmd_scene $slow_scene
+set all_registers {}
+foreach cell [all_registers -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isBlock]} {
+        dict set all_registers [$inst getName] 1
+    }
+}
+set port_clocked [port_registers $all_registers 4]
+set port_mean [port_clock_mean]
+set leaf_swaps 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [port_leaf_span $net $port_clocked $port_mean] latest earliest
+    if {$latest <= $port_bound} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set old [$buffer getMaster]
+    set setup_floor [expr {min([sta::worst_slack_scene $slow_scene max], $margin_setup_sta)}]
+    set hold_floor [expr {min([sta::worst_slack_scene $fast_scene min], $margin_sta)}]
+    set slew_ceiling [sta::max_slew_violation_count]
+    set kept ""
+    foreach new [faster_flavours $old] {
+        replace_cell [$buffer getName] [$new getName]
+        lassign [port_leaf_span $net $port_clocked $port_mean] now_latest now_earliest
+        if {$now_latest <= $port_bound && $now_earliest >= -$port_bound
+                && [sta::worst_slack_scene $slow_scene max] >= $setup_floor
+                && [sta::worst_slack_scene $fast_scene min] >= $hold_floor
+                && [sta::max_slew_violation_count] <= $slew_ceiling} {
+            set kept $new
+            break
+        }
+    }
+    if {$kept eq ""} {
+        replace_cell [$buffer getName] [$old getName]
+        puts [format "eco: port leaf %s (%s) %+.1f ps from the mean, no flavour brings it within %.0f ps"             [$net getName] [$old getName] $latest $port_bound]
+        continue
+    }
+    incr leaf_swaps
+    incr slvt_cells [string match *_ASAP7_75t_SL [$kept getName]]
+    puts [format "eco: port leaf %s %s -> %s, latest port register %+.1f -> %+.1f ps from the mean"         [$net getName] [$old getName] [$kept getName] $latest $now_latest]
+}
+sta::set_cmd_scene $previous_scene
+puts "eco: $leaf_swaps port leaf buffers swapped"
+timing leaves
+
+# ----------------------------------------------------------------------------
 # Setup repair by threshold voltage
 # ----------------------------------------------------------------------------
 
