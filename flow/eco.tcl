@@ -412,6 +412,38 @@ foreach cell [all_registers -cells -edge_triggered] {
 }
 set port_clocked [port_registers $all_registers 4]
 set port_mean [port_clock_mean]
+# Latest and earliest port register of the whole clock
+proc port_span {registers mean} {
+    set latest -1e9
+    set earliest 1e9
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![dict exists $registers [$inst getName]]} {
+            continue
+        }
+        set arrival [expr {[get_property $pin arrival_max_rise] - $mean}]
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+    }
+    return [list $latest $earliest]
+}
+
+# The buffer that drives the input of a buffer, or NULL
+proc driving_buffer {buffer} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                return [$driver getInst]
+            }
+        }
+    }
+    return NULL
+}
+
+# A swap of the leaf buffer is tried first, then, where that is not enough,
+# one of its driver too, which moves its other leaves as well: every port
+# register must then stay within the bound
 set leaf_swaps 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -423,34 +455,63 @@ foreach net [$block getNets] {
     if {$latest <= $port_bound} {
         continue
     }
-    set buffer [$driver getInst]
-    set old [$buffer getMaster]
     set setup_floor [expr {min([sta::worst_slack_scene $slow_scene max], $margin_setup_sta)}]
     set hold_floor [expr {min([sta::worst_slack_scene $fast_scene min], $margin_sta)}]
     set slew_ceiling [sta::max_slew_violation_count]
-    set kept ""
-    foreach new [faster_flavours $old] {
-        replace_cell [$buffer getName] [$new getName]
+    set leaf [$driver getInst]
+    set parent [driving_buffer $leaf]
+    set trials {}
+    foreach new [faster_flavours [$leaf getMaster]] {
+        lappend trials [list [list $leaf $new]]
+    }
+    if {$parent ne "NULL"} {
+        foreach leaf_new [concat [list [$leaf getMaster]] [faster_flavours [$leaf getMaster]]] {
+            foreach parent_new [faster_flavours [$parent getMaster]] {
+                lappend trials [list [list $leaf $leaf_new] [list $parent $parent_new]]
+            }
+        }
+    }
+    set kept {}
+    foreach trial $trials {
+        set undo {}
+        foreach change $trial {
+            lassign $change inst new
+            lappend undo [list $inst [$inst getMaster]]
+            replace_cell [$inst getName] [$new getName]
+        }
         lassign [port_leaf_span $net $port_clocked $port_mean] now_latest now_earliest
-        if {$now_latest <= $port_bound && $now_earliest >= -$port_bound
+        lassign [port_span $port_clocked $port_mean] all_latest all_earliest
+        if {$now_latest <= $port_bound && $all_earliest >= -$port_bound
                 && [sta::worst_slack_scene $slow_scene max] >= $setup_floor
                 && [sta::worst_slack_scene $fast_scene min] >= $hold_floor
                 && [sta::max_slew_violation_count] <= $slew_ceiling} {
-            set kept $new
+            set kept $trial
             break
         }
+        foreach change $undo {
+            lassign $change inst old
+            replace_cell [$inst getName] [$old getName]
+        }
     }
-    if {$kept eq ""} {
-        replace_cell [$buffer getName] [$old getName]
-        puts [format "eco: port leaf %s (%s) %+.1f ps from the mean, no flavour brings it within %.0f ps"             [$net getName] [$old getName] $latest $port_bound]
+    if {$kept eq {}} {
+        puts [format "eco: port leaf %s %+.1f ps from the mean, no flavour of it or its driver brings it within %.0f ps" \
+            [$net getName] $latest $port_bound]
         continue
     }
-    incr leaf_swaps
-    incr slvt_cells [string match *_ASAP7_75t_SL [$kept getName]]
-    puts [format "eco: port leaf %s %s -> %s, latest port register %+.1f -> %+.1f ps from the mean"         [$net getName] [$old getName] [$kept getName] $latest $now_latest]
+    foreach change $kept {
+        lassign $change inst new
+        incr leaf_swaps
+        incr slvt_cells [string match *_ASAP7_75t_SL [$new getName]]
+        puts "eco: port leaf [$net getName]: [$inst getName] now [$new getName]"
+    }
+    puts [format "eco: port leaf %s latest port register %+.1f -> %+.1f ps from the mean, all port registers %+.1f to %+.1f ps" \
+        [$net getName] $latest $now_latest $all_earliest $all_latest]
 }
 sta::set_cmd_scene $previous_scene
 puts "eco: $leaf_swaps port leaf buffers swapped"
+if {$leaf_swaps > 0} {
+    reread_parasitics
+}
 timing leaves
 
 # ----------------------------------------------------------------------------
