@@ -5,16 +5,16 @@ wcb,bench_partial_writes_per_kcycle,1000
 wcb,bench_workload_end_ns,3033.33
 wcb,bench_workload_start_ns,1215.33
 wcb,bench_writes_per_kcycle,1000
-wcb,cell_area_um2,10549.9
-wcb,core_area_um2,20786.3
-wcb,die_area_um2,22061.4
+wcb,cell_area_um2,10263.2
+wcb,core_area_um2,20121.8
+wcb,die_area_um2,21376.6
 wcb,excepted_endpoints,364
 wcb,exceptions,13
-wcb,hold_slack_ns,0.002346
+wcb,hold_slack_ns,0.005015
 wcb,max_delays_ns,0.909
 wcb,period_ns,0.909
-wcb,power_mw,69.0042
-wcb,setup_slack_ns,0.020148
-wcb,synth_cells,55573
-wcb,timed_endpoints,49710
-wcb,wire_length_um,609310
+wcb,power_mw,68.1164
+wcb,setup_slack_ns,0.000516
+wcb,synth_cells,53361
+wcb,timed_endpoints,48116
+wcb,wire_length_um,577482
