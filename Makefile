@@ -47,7 +47,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan globalplace place cts route final image image-final timing \
-        clock-report views eco sources macro-libs signoff own-checks model bench ci clean
+        clock-report views eco sources macro-libs signoff release own-checks model bench ci clean
 
 all: final
 
@@ -327,6 +327,11 @@ signoff: eco sources views macro-libs
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+# The release bars on the same database and views: nothing may be open. It
+# builds nothing that make signoff has not built, and runs after it
+release: eco sources views macro-libs
+	signoff run $(CONFIG) --release --out build/signoff/release
 
 # ----------------------------------------------------------------------------
 # Continuous integration
