@@ -420,8 +420,9 @@ the block.
    or a write waits for a free entry, or 95 lines have been opened after it
    while it stayed open (aged). An aged line drains ahead of every other
    line. Up to five more of the oldest open lines can drain
-   than the excess, because a chosen line stays live until DRAM accepts
-   it. While the live entries exceed ``HIGH_WATER`` or a write waits,
+   than the excess over ``HIGH_WATER``, and a write that waits for a free
+   entry can make up to eight of them drain with ``dram_ready`` high,
+   because a chosen line stays live until DRAM accepts it. While the live entries exceed ``HIGH_WATER`` or a write waits,
    another open line can drain in place of the oldest one when that cannot
    be taken, so each line that has left ahead of the oldest one, by another
    rule or in its place, can let one more line leave out of allocation

@@ -403,7 +403,11 @@ that left out of order. The high-water compare
 takes the live count of the current cycle, including the allocation and
 the DRAM acceptance of the cycle before. A chosen entry stays live until
 DRAM accepts it, so up to five more of the oldest entries drain than the
-live count's excess over ``HIGH_WATER``. With the default ``HIGH_WATER`` a
+live count's excess over ``HIGH_WATER``. For the same reason a write that
+waits for a free entry makes up to eight of the oldest entries drain with
+``dram_ready`` high: one is chosen in each cycle of the wait, two cycles
+after that cycle's decision, and the first chosen entry is freed six cycles
+after its choice. With the default ``HIGH_WATER`` a
 run of new lines at one per cycle leaves at least one entry free.
 
 An entry chosen to drain takes no further merges. Its read is issued no
