@@ -76,3 +76,6 @@ ci-15,1d17e4d,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME: ci: 9 
 entries-1,89dd2e2,synthesis,,,,,,7710,"make synth of 12d39d6 and 89dd2e2 at 40, 38 and 36 combine entries side by side: 7806, 8068, 7904 and 7710 um2 (53492, 55573, 54359, 53220 cells); the mended drain and lookup logic adds 263 um2 at 40 entries; 36 entries is the largest even value whose outline at 56% fits the 21572 um2 die (commit 67fd5d2)"
 route-14,67fd5d2,stopped in global placement,,,,,,7710,"make signoff from a clean checkout of 67fd5d2 (36 combine entries): outline 128.628 x 166.050 um at 56% (synthesized cells 7709.7 um2, 53220 cells); stopped after 10 minutes when the design review of 36 entries showed the write-port stall behind an aged partial line (fixed in bc98323)"
 function-7,6dd2769,bench,,,,,,,"bench at 36 entries: whole-line streams with one partial line in 127 to 130 take 960 to 972 writes per 1000 cycles on 67fd5d2 and 1000 on bc98323 (aged line first); HIGH_WATER reset 28, STATUS up to 36, merge into a full buffer, entry reuse and the idle bound tested; coverage 99.6/98.7%, mutants 30 of 30, control 20 of 20"
+route-15,bc98323,make signoff (clean checkout),0.6,0,4.8,0,0,10263,"one make signoff from a clean checkout of bc98323 (36 entries, aged line first), 177 min, exit 2: SIGNOFF FAIL on clocks (port skew 50.3 ps at SS against 45.45, 11 DRAM output registers on one leaf), goals (stale pending row) and record; own checks 5 of 7 (clock report port registers 52.7 ps SS and 43.5 ps TT against 40; view outline of the plan); die 128.736 x 166.050 um (21377 um2); GRT WNS -17.6 ps, no overflow; DR 19247/2409/1613/47/8/8/0; ECO of bc98323 changed nothing; make eco at 1fafb6f then swapped 4 clock buffers"
+signoff-16,1fafb6f,signoff (--record),0.5,0,5.0,0,0,10263,"sign-off command on route-15's database after the port-leaf ECO (1fafb6f, feed points of 2de9f69): SIGNOFF PASS wcb: 27 passed; port registers -39.8 to +39.6 ps at SS; own checks 7 of 7; figure record renewed (committed in 2973489)"
+ci-16,2de9f69,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, 20 min: ci: 10 passed, 0 failed"
