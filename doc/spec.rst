@@ -782,8 +782,9 @@ and context registers of each entry). A register group whose load follows
 the decision stage's pop or a late port (the RwD and snoop heads with their
 address copies, and the DRAM output head) takes a load enable instead.
 
-The tree is built in these steps after placement; the last two are made at
-the global route, before its timing repair.
+The tree is built in these steps after placement. Steps 5 and 6 are made at
+the global route, before its timing repair, and step 7 in the ECO stage
+after detailed routing.
 
 1. A clock gate whose registers lie apart is copied. Registers within 20 um
    of each other form a group, each further group gets a copy of the gate at
@@ -813,6 +814,14 @@ the global route, before its timing repair.
    input, where its latest port register then stays within 35 ps. The arrivals are read again after each of up to four rounds, and
    a change whose leaf gained less than 3 ps, or passed the other bound, is
    undone.
+7. After detailed routing, a leaf whose latest port register arrives more
+   than 40 ps after the mean at SS takes a faster flavour of its buffer,
+   and of the buffer that drives it when the leaf's own swap is not enough.
+   Every wire is kept. A swap is undone unless every port register then
+   lies within 40 ps of the mean and no setup, hold or slew figure gets
+   worse. In run route-15 the detailed route left 11 DRAM output
+   registers 52.7 ps after the mean, and four swaps brought every port
+   register within 39.9 ps.
 
 Clock nets are routed on M6 and M7. The macros block M1 to M4, and on the
 lower layers the tree nets to the registers east of the line-store columns
