@@ -79,3 +79,4 @@ function-7,6dd2769,bench,,,,,,,"bench at 36 entries: whole-line streams with one
 route-15,bc98323,make signoff (clean checkout),0.6,0,4.8,0,0,10263,"one make signoff from a clean checkout of bc98323 (36 entries, aged line first), 177 min, exit 2: SIGNOFF FAIL on clocks (port skew 50.3 ps at SS against 45.45, 11 DRAM output registers on one leaf), goals (stale pending row) and record; own checks 5 of 7 (clock report port registers 52.7 ps SS and 43.5 ps TT against 40; view outline of the plan); die 128.736 x 166.050 um (21377 um2); GRT WNS -17.6 ps, no overflow; DR 19247/2409/1613/47/8/8/0; ECO of bc98323 changed nothing; make eco at 1fafb6f then swapped 4 clock buffers"
 signoff-16,1fafb6f,signoff (--record),0.5,0,5.0,0,0,10263,"sign-off command on route-15's database after the port-leaf ECO (1fafb6f, feed points of 2de9f69): SIGNOFF PASS wcb: 27 passed; port registers -39.8 to +39.6 ps at SS; own checks 7 of 7; figure record renewed (committed in 2973489)"
 ci-16,2de9f69,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, 20 min: ci: 10 passed, 0 failed"
+ci-17,72bdb15,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, 24 min beside route-16's placement: ci: 10 passed, 0 failed"
