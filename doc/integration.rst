@@ -9,15 +9,15 @@ Sliven-WCB is delivered to the chip as a hardened block, flat in ASAP7, with
 the views below. ``make views`` writes them from the final database into
 ``build/wcb/views``, and ``make views-check`` checks them against the
 specification, the RTL and the netlist. The figures in these notes come from
-the final database of run route-7, a ``make signoff`` from a clean checkout
-of commit 5de67cd, and from its sign-off, run signoff-9. Each table names its
-run in its caption, so that it can be updated from the final run. Run
-signoff-9 gives the verdict SIGNOFF PASS, and the project's own checks,
-the clock report among them, all pass on the same database.
+the final database of run route-16, a ``make signoff`` from a clean
+checkout of commit ea73f82, and from its sign-off, run signoff-17. Each
+table names its run in its caption, so that it can be updated from the
+final run. Run signoff-17 gives the verdict SIGNOFF PASS, and the project's
+own checks, the clock report among them, all pass on the same database.
 
 The hand-off views are listed below.
 
-.. table:: Hand-off views (run route-7)
+.. table:: Hand-off views (run route-16)
 
    =======================  =================  ================================================
    View                     File               Content
@@ -34,7 +34,7 @@ The hand-off views are listed below.
    =======================  =================  ================================================
 
 The outline is the die of the specification, section 3.1 (Outline),
-129.276 x 166.860 um, with its origin at the lower left corner. The view
+128.736 x 166.050 um, with its origin at the lower left corner. The view
 checks hold the abstract and the GDS to it.
 
 
@@ -47,20 +47,20 @@ spreads each group along its edge, using every second track. The pins are
 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7. The placement of
 each group is given below, measured on the abstract.
 
-.. table:: Pin groups by edge and layer (run route-7)
+.. table:: Pin groups by edge and layer (run route-16)
 
    ============================  ======  =====  =======  =============================
    Group                         Edge    Pins   Layers   Extent along the edge (um)
    ============================  ======  =====  =======  =============================
-   M2S RwD (``rwd_*``)           west    648    M4, M6   y 30.46 to 146.33
-   BIRsp (``birsp_*``)           west    18     M4, M6   y 30.21 to 115.61
-   Flits (``flit_*``)            west    515    M4, M6   y 1.63 to 159.10
-   Lines to DRAM (``dram_*``)    east    624    M4, M6   y 33.02 to 151.99
-   Lookup (``dram_lkp_*``)       east    53     M4, M6   y 7.97 to 157.08
-   Snoop requests (``snp_*``)    north   52     M5, M7   x 77.47 to 89.12
-   Register ring (``ring_*``)    south   106    M5, M7   x 1.63 to 17.44
-   Clocks and resets             south   4      M5       x 1.54 to 11.45
-   Test (``scan_*``)             south   20     M5, M7   x 8.35 to 120.31
+   M2S RwD (``rwd_*``)           west    648    M4, M6   y 30.10 to 163.50
+   BIRsp (``birsp_*``)           west    18     M4, M6   y 35.53 to 93.61
+   Flits (``flit_*``)            west    515    M4, M6   y 2.03 to 115.79
+   Lines to DRAM (``dram_*``)    east    624    M4, M6   y 31.12 to 139.66
+   Lookup (``dram_lkp_*``)       east    53     M4, M6   y 30.92 to 163.60
+   Snoop requests (``snp_*``)    north   52     M5       x 45.32 to 62.03
+   Register ring (``ring_*``)    south   106    M5, M7   x 27.08 to 37.14
+   Clocks and resets             south   4      M5       x 2.32 to 35.34
+   Test (``scan_*``)             south   20     M5, M7   x 2.89 to 119.15
    ============================  ======  =====  =======  =============================
 
 The edges hold 1,181 pins (west), 677 (east), 52 (north) and 130 (south),
@@ -78,25 +78,26 @@ register behind a clock pin is inside the block, so the parent sees each
 clock as a sink with the insertion delay below, taken from the project's
 clock report (``make clock-report``) with the sign-off derates.
 
-.. table:: Clock insertion delay at the registers (run route-7, clock report)
+.. table:: Clock insertion delay at the registers (run route-16, clock report)
 
    ============  ======  ==========  ==========  ==========  ================
    Clock         Corner  Earliest    Mean        Latest      Registers
    ============  ======  ==========  ==========  ==========  ================
-   ``clk``       SS      384.6 ps    489.4 ps    546.3 ps    10,852
-   ``clk``       FF      231.2 ps    293.2 ps    338.8 ps    10,852
-   ``ring_clk``  SS      64.6 ps     78.4 ps     80.4 ps     65
-   ``ring_clk``  FF      37.7 ps     46.3 ps     48.1 ps     65
+   ``clk``       SS      387.6 ps    500.9 ps    560.8 ps    10,606
+   ``clk``       FF      238.2 ps    303.8 ps    338.6 ps    10,606
+   ``ring_clk``  SS      62.7 ps     74.3 ps     74.8 ps     65
+   ``ring_clk``  FF      36.5 ps     42.9 ps     43.4 ps     65
    ============  ======  ==========  ==========  ==========  ================
 
 The earliest figure is the early arrival, and the mean and latest are late
 arrivals. The port budgets of the block count from the mean arrival at the
-registers of the port paths, as sign-off measures it (459.5 ps at SS,
-341.9 ps at TT and 275.8 ps at FF on ``clk``, run signoff-9). The timing
+registers of the port paths, as sign-off measures it (470.4 ps at SS,
+352.4 ps at TT and 285.8 ps at FF on ``clk``, run signoff-17). The timing
 models state the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, without derates. The
-figures are those of the final database of run route-7, whose ECO stage
-made no repair.
+figures are those of the final database of run route-16, after its ECO
+stage had given four clock buffers of port register leaves a faster
+flavour.
 
 The parent must balance its own registers that talk to the block against
 this insertion delay, and must declare ``clk`` and ``ring_clk`` asynchronous
@@ -150,7 +151,7 @@ The timing models are written by OpenSTA from the final netlist and its
 parasitics, one corner in each session, with the functional constraints.
 The corners are listed below.
 
-.. table:: Timing model corners (run route-7)
+.. table:: Timing model corners (run route-16)
 
    ==================  ==========  ======================  ===========================
    File                Corner      Library                 Conditions
@@ -163,12 +164,12 @@ Each data port has a setup and hold arc to its clock pin, and each output a
 clock-to-output table by load. An output pin's model capacitance adds to
 the parent's load. ``VDD`` and ``VSS`` are supply pins of the models. A
 model carries no derate and no clock uncertainty, so the parent applies its
-own. The block's 5% on cells and nets (10% on the macros) adds about 6 to
-37 ps at the ports at SS and 3 to 24 ps at FF (run route-7).
+own. The block's 5% on cells and nets (10% on the macros) adds about 5 to
+38 ps at the ports at SS and 3 to 23 ps at FF (run route-16).
 
 The view check compares each model with the netlist and its parasitics at
 the same corner, without derates and uncertainty, at every single-bit port
-and both end bits of every bus. On run route-7, setup and hold agree
+and both end bits of every bus. On run route-16, setup and hold agree
 within 0.1 ps. The models' clock-to-output is later than the netlist's at
 every output, by 10 to 15 ps at SS and 5 to 7 ps at FF, so the models are
 that much pessimistic for setup at the parent and optimistic for the
@@ -181,30 +182,30 @@ there, as the sample of ports below shows. Each figure is the worse of the
 rising and falling data edge. The clock-to-output figures are at 5 fF of
 the parent's load plus the pin's own capacitance.
 
-.. table:: Model arcs of sample ports, from the clock pin (run route-7)
+.. table:: Model arcs of sample ports, from the clock pin (run route-16)
 
    ====================  ==========  ==========  ==========  ==========
    Port                  Setup, SS   Hold, SS    Setup, FF   Hold, FF
    ====================  ==========  ==========  ==========  ==========
-   ``rwd_data[0]``       -268.3 ps   315.2 ps    -180.4 ps   207.0 ps
-   ``birsp_valid``       -233.8 ps   273.5 ps    -162.0 ps   191.9 ps
-   ``snp_valid``         -211.5 ps   292.8 ps    -145.5 ps   193.4 ps
-   ``dram_lkp_valid``    -152.5 ps   313.7 ps    -124.5 ps   203.2 ps
+   ``rwd_data[0]``       -273.1 ps   321.6 ps    -185.9 ps   215.5 ps
+   ``birsp_valid``       -261.3 ps   300.2 ps    -176.2 ps   206.1 ps
+   ``snp_valid``         -215.8 ps   323.7 ps    -154.8 ps   212.8 ps
+   ``dram_lkp_valid``    -248.9 ps   379.2 ps    -161.4 ps   230.5 ps
    ====================  ==========  ==========  ==========  ==========
 
-.. table:: Model clock-to-output of sample ports (run route-7)
+.. table:: Model clock-to-output of sample ports (run route-16)
 
    ====================  ============  ==========  ==========
    Port                  Capacitance   SS          FF
    ====================  ============  ==========  ==========
-   ``birsp_ready``       0.6 fF        562.9 ps    332.1 ps
-   ``flit_valid``        0.4 fF        602.0 ps    348.5 ps
-   ``dram_valid``        0.2 fF        663.3 ps    380.1 ps
-   ``dram_lkp_done``     11.9 fF       611.8 ps    367.1 ps
+   ``birsp_ready``       0.4 fF        590.1 ps    348.1 ps
+   ``flit_valid``        3.0 fF        638.6 ps    368.6 ps
+   ``dram_valid``        5.1 fF        677.8 ps    397.4 ps
+   ``dram_lkp_done``     22.1 fF       657.2 ps    385.4 ps
    ====================  ============  ==========  ==========
 
-The models give ``clk`` a clock tree path of 309.0 to 538.0 ps at SS and
-189.5 to 323.3 ps at FF, without derates.
+The models give ``clk`` a clock tree path of 344.2 to 523.1 ps at SS and
+210.6 to 317.3 ps at FF for its rising edge, without derates.
 
 
 6. Test
@@ -215,14 +216,14 @@ The block has full scan with nine chains, stitched by location. Chains 0 to
 ``scan_en`` shifts and opens every clock gate. ``scan_mode`` bypasses the
 reset synchronizers and holds the macros off. The chains are listed below.
 
-.. table:: Scan chains (run route-7)
+.. table:: Scan chains (run route-16)
 
    =====================  ============  ======  ==========================  =========
    Chains                 Clock         Flops   Ports                       Inverts
    =====================  ============  ======  ==========================  =========
-   0, 2, 4, 6             ``clk``       1,357   ``scan_in[n]``,             yes
+   0, 1, 3, 4, 5, 7       ``clk``       1,326   ``scan_in[n]``,             no
                                                 ``scan_out[n]``
-   1, 3, 5, 7             ``clk``       1,356   ``scan_in[n]``,             no
+   2, 6                   ``clk``       1,325   ``scan_in[n]``,             yes
                                                 ``scan_out[n]``
    8                      ``ring_clk``  65      ``scan_in[8]``,             yes
                                                 ``scan_out[8]``
@@ -230,7 +231,7 @@ reset synchronizers and holds the macros off. The chains are listed below.
 
 The scan flops have only an inverted output, so a chain of odd length
 inverts. Every chain shifts through all its flops on the routed netlist (run
-route-7, ``tests/scan/run_scan_shift.sh``).
+route-16, ``tests/scan/run_scan_shift.sh``).
 
 
 7. Register ring
@@ -275,21 +276,21 @@ centre on a VDD bump site. At this outline the bumps form an array of three
 by three, and the parent must place the block so that these sites fall on
 its bump grid. The sites are listed below in block coordinates.
 
-.. table:: Bump sites over the block (run route-7)
+.. table:: Bump sites over the block (run route-16)
 
    ======  =========================================================  =====
    Net     Bump centres (x, y in um)                                  Count
    ======  =========================================================  =====
-   VDD     (64.638, 83.430), (14.638, 33.430), (114.638, 33.430),     5
-           (14.638, 133.430), (114.638, 133.430)
-   VSS     (64.638, 33.430), (14.638, 83.430), (114.638, 83.430),     4
-           (64.638, 133.430)
+   VDD     (64.368, 83.025), (14.368, 33.025), (114.368, 33.025),     5
+           (14.368, 133.025), (114.368, 133.025)
+   VSS     (64.368, 33.025), (14.368, 83.025), (114.368, 83.025),     4
+           (64.368, 133.025)
    ======  =========================================================  =====
 
 The pads are taken as 25 um squares, as in the specification, section 5.2
 (Bumps and feed points). A bump lands on the M9 stripes of its net, which
 are the block's supply pins. The stripes run north to south from y 2.151 to
-164.709 um, 1.6 um wide, with VDD and VSS alternating at 3.2 um, so each net
+at most 164.560 um, 1.6 um wide, with VDD and VSS alternating at 3.2 um, so each net
 has a stripe every 6.4 um. VDD has 20 stripes and VSS 19. The M8 mesh below
 them belongs to the block.
 
@@ -300,19 +301,19 @@ The parent supplies each rail at the bumps. The drop inside the block, from
 the bumps to the cell pins, is given below at the power of the workload run
 on the final netlist, at the typical corner (0.70 V).
 
-.. table:: Static drop inside the block (run signoff-9)
+.. table:: Static drop inside the block (run signoff-17)
 
    ======  =========================  =========================
    Rail    At the workload's power    At 1.25 times the power
    ======  =========================  =========================
-   VDD     7.92 mV (1.13%)            9.90 mV (1.41%)
-   VSS     8.78 mV (1.25%)            10.97 mV (1.57%)
+   VDD     8.34 mV (1.19%)            10.42 mV (1.49%)
+   VSS     8.03 mV (1.15%)            10.04 mV (1.43%)
    ======  =========================  =========================
 
-The power was 68.8 mW over the workload run's sustained window, from 1,215
-to 3,033 ns, of which the twelve macros count 24.9 mW at the limits' 2 mW
+The power was 68.1 mW over the workload run's sustained window, from 1,215
+to 3,033 ns, of which the twelve macros count 24.7 mW at the limits' 2 mW
 each, so the power and both drops are estimates (``tests/ir/ir_report.py``
-on the output of run signoff-9, on route-7's final database). The
+on the output of run signoff-17, on route-16's final database). The
 specification's limit is 3% per rail at 1.25 times the peak workload's
 power.
 
@@ -333,7 +334,7 @@ threshold voltage implant layers over the die.
 
 The duties of the parent at each port group are listed below.
 
-.. table:: Parent duties (run route-7)
+.. table:: Parent duties (run route-16)
 
    ===============================  ===================================================
    Ports                            Duty
