@@ -61,7 +61,7 @@ Clock tree                         16 min      14 min
 Global route                       29 min      28 min      no overflow
 Detailed route                     89 min      72 min      peak 25.5 GB
 Final, GDS, ECO stage and views    27 min
-Sign-off command                   21 min      19 min
+Sign-off command                   21 min      18 min
 Own checks                         11 min      10 min
 Total                              207 min     177 min
 =================================  ==========  ==========  ====================================
