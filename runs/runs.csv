@@ -83,3 +83,4 @@ ci-17,72bdb15,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, 24 min
 route-16,ea73f82,make signoff (clean checkout),0.5,0,5.0,0,0,10263,"one make signoff from a clean checkout of ea73f82, 207 min, exit 0: SIGNOFF PASS wcb: 28 passed (run signoff-17, record compared within its bands), own checks 7 of 7; same databases as route-15 through the clock tree (SHA-1) and the same global route metrics, router passes (19247/2409/1613/47/8/8/0) and ECO (4 port-leaf clock buffer swaps); detailed route 89 min against 72"
 signoff-17,ea73f82,signoff,0.5,0,5.0,0,0,10263,"sign-off command inside route-16's make signoff: SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults; every figure equal to signoff-16's (record in runs/route-16.rst)"
 release-4,ea73f82,signoff --release,0.5,,5.0,0,0,10263,"make release in route-16's clone after make signoff, 22 min: SIGNOFF PASS wcb: 28 passed; views of release 1.3 and the IR report with their sha256 in runs/release-4.rst"
+ci-18,17dd22c,ci,,,,,,,"bash .ci/run in a fresh clone of the documents-final commit with an empty HOME, 22 min: ci: 10 passed, 0 failed"

@@ -28,8 +28,9 @@ clean checkout of commit ea73f82 that built every stage, the ECO stage and
 the views. The release bars on the same database and views (`make
 release`, run `release-4`) give the same verdict. Die 128.736 x 166.050 um
 (21,377 um2, goal 21,572), setup +0.5 ps at SS, hold +5.0 ps at FF, power
-68.1 mW. The pending list is empty. CI (`bash .ci/run`, fresh clone of
-72bdb15, empty HOME, run `ci-17`): `ci: 10 passed, 0 failed`.
+68.1 mW. The pending list is empty. CI (`bash .ci/run`, fresh clone with an
+empty HOME) gives `ci: 10 passed, 0 failed` on 72bdb15 (run `ci-17`) and
+on 17dd22c (run `ci-18`).
 
 ## Targets and results
 
